@@ -23,16 +23,18 @@ report_tree_state $report_dir/4_1_stock_tree.rpt
 # Clock schedule
 # ----------------------------------------------------------------------------
 # The acquisition sub-tree is the deepest, so every other sub-tree is delayed
-# to its mean. Early leaves are then padded to within 0.45 ns of the latest
+# to its mean. Early leaves are then padded to within 0.30 ns of the latest
 # register, and each SRAM is clocked 0.25 ns ahead of its input registers,
-# never more than 0.55 ns ahead of the latest register. A buf_8 stage adds
-# about 0.10 ns at the slow corner.
+# never more than 0.40 ns ahead of the latest register. Repair and routing
+# moved the arrivals by about 0.1 ns more (runs 9 and 15), which leaves the
+# skew under 0.6 ns. A buf_8 stage adds about 0.10 ns
+# at the slow corner.
 set stage_delay 0.10
 balance_subtrees $stage_delay sg13g2_buf_8
 
 set latest [latest_register_arrival]
-pad_leaves [expr {$latest - 0.45}] $stage_delay sg13g2_buf_8
-schedule_srams 0.25 [expr {$latest - 0.55}] sg13g2_buf_8
+pad_leaves [expr {$latest - 0.30}] $stage_delay sg13g2_buf_8
+schedule_srams 0.25 [expr {$latest - 0.40}] sg13g2_buf_8
 report_tree_state $report_dir/4_2_scheduled_tree.rpt
 
 # ----------------------------------------------------------------------------

@@ -2,6 +2,7 @@
 # scan_stitch.tcl : four scan chains stitched by placement
 # ============================================================================
 
+set db    [ord::get_db]
 set block [ord::get_db_block]
 set chain_count 4
 
@@ -87,6 +88,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $pin connect $net
     set net [output_net $flop]
   }
+
+  # The chain reaches its pad through an AND gate with scan_en, so the pad
+  # is held low outside shift, as the RTL's tie cell held it. Functional
+  # mode then has no path from the last flop to the 10 pF board load.
+  set last_flop [lindex [lindex $chains $chain] end]
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] scan_out_gate_$chain]
+  $gate setLocation {*}[$last_flop getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $enable_net
+  set net [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm X] connect $net
 
   # The RTL ties each scan output low until the chain takes the pad over.
   set pad_pin [[$block findInst u_pad_scan_out_$chain] findITerm c2p]

@@ -327,8 +327,10 @@ foreach flop $scan_flops {
 if {$loose_enables > 0} { fail "scan: $loose_enables scan flops do not take scan_en" }
 
 # Repair may have buffered a chain link, so each link is followed through
-# buffers to the scan input or the pad that it feeds.
+# buffers, and the scan_en gate ahead of each scan output, to the scan input
+# or the pad that it feeds.
 proc is_buffer {inst} {
+  if {[string match scan_out_gate_* [$inst getName]]} { return 1 }
   return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
 proc chain_loads {net} {

@@ -28,6 +28,12 @@ set_input_delay -clock clk_core -max 0.0 [get_ports scan_en]
 set_input_delay -clock clk_core -min 0.0 [get_ports scan_en]
 set_max_delay 40.0 -from [get_ports scan_en]
 
+# The scan outputs pass an AND gate with scan_en, so they move only in shift
+# mode, whose 40 ns period the shift constraints judge. Setup at the
+# functional period would only make repair chase a path that is never used
+# there. Hold stays checked.
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # ----------------------------------------------------------------------------
 # Test clock muxes
 # ----------------------------------------------------------------------------
