@@ -24,7 +24,8 @@ ORFS       = cd $(PROJECT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 
 SIGNOFF_CONFIG := signoff/caorle_chip.toml
 
-.PHONY: all synth floorplan global_place place cts global_route early check timing picture ci ci_signoff unit clean_flow
+.PHONY: all synth floorplan global_place place cts global_route route finish gds early check timing picture \
+        ci ci_signoff unit clean_flow signoff signoff_run scan_final xcheck_final skew idle_ratio ir_maps
 
 all: place
 
@@ -44,9 +45,8 @@ place: global_place
 	$(ORFS) place
 	scripts/check_flow_logs $(LOGS)
 
-# The stages after placement run on 6 threads, because other work shares the
-# machine with them. Detailed routing, finishing and the hand-off views are
-# not yet part of this Makefile.
+# The clock tree and global routing run on 6 threads, detailed routing and
+# finishing on 8. Runs repeat exactly only at the same counts.
 cts: place
 	$(ORFS) NUM_CORES=6 cts
 	scripts/check_flow_logs $(LOGS)
@@ -54,6 +54,19 @@ cts: place
 global_route: cts
 	$(ORFS) NUM_CORES=6 $(RESULTS)/5_1_grt.odb
 	scripts/check_flow_logs $(LOGS)
+
+route: global_route
+	$(ORFS) NUM_CORES=8 route
+	scripts/check_flow_logs $(LOGS)
+
+finish: route
+	$(ORFS) NUM_CORES=8 finish
+	scripts/check_flow_logs $(LOGS)
+
+# Seal ring and fill of every layer that the density rules count, added to
+# the flow's GDS (sign-off reads 6_finished.gds).
+gds: finish
+	scripts/gds_finish $(RESULTS)/6_final.gds $(RESULTS)/6_finished.gds $(FLOW_WORK)/gds_finish
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -73,6 +86,63 @@ scan:
 # It reads the synthesised netlist until a final one exists.
 xcheck:
 	tests/xcheck/run_xcheck.sh $(RESULTS)/1_2_yosys.v
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# make signoff rebuilds the chip, runs the sign-off command and the project's
+# own checks, and fails if any of them fails. Each step runs, so one failure
+# does not hide the others.
+SIGNOFF_OUT := $(BUILD)/signoff/caorle_chip
+OWN_OUT     := $(BUILD)/owncheck
+KIT_LIB     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS       := 2P_512x32 1P_512x64 1P_256x32 1P_256x48
+corner_libs  = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$(2).lib \
+               $(foreach sram,$(SRAMS),$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_$(sram)_c2_bm_bist_$(3).lib)
+SKEW         = SKEW_ODB=$(RESULTS)/6_final.odb SKEW_CORNER=$(1) SKEW_LIBS="$(call corner_libs,$(1),$(2),$(3))" \
+               SKEW_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef SKEW_REPORT=$(OWN_OUT)/skew_$(1).rpt \
+               openroad -no_init -no_splash -exit scripts/clock_skew.tcl
+
+SIGNOFF_STEPS = signoff_run scan_final xcheck_final skew idle_ratio ir_maps
+
+signoff: gds
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step failed"; }; \
+	done; \
+	test $$failed -eq 0
+
+signoff_run:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+
+# Scan shift through every chain, and the four-state reset check, on the
+# final database and netlist
+scan_final:
+	tests/scan/run_scan.sh $(RESULTS)/6_final.odb
+
+xcheck_final:
+	tests/xcheck/run_xcheck.sh $(RESULTS)/6_final.v
+
+# Core clock skew at each corner, on the parasitics that sign-off extracted
+skew:
+	mkdir -p $(OWN_OUT)
+	$(call SKEW,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
+	$(call SKEW,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
+	$(call SKEW,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
+
+# Idle standard-cell power against the virus workload's
+idle_ratio:
+	signoff run $(SIGNOFF_CONFIG) --only power --out $(BUILD)/signoff-workload
+	signoff run $(SIGNOFF_CONFIG) --only power -D power_run=test=idle \
+	  -D power_from=idle_start_ns -D power_to=idle_end_ns --out $(BUILD)/signoff-idle
+	$(PYTHON) scripts/idle_ratio.py --idle $(BUILD)/signoff-idle --workload $(BUILD)/signoff-workload
+
+# Static drop maps at 1.25 times the virus power
+ir_maps:
+	mkdir -p $(OWN_OUT)
+	BOXES_ODB=$(RESULTS)/6_final.odb BOXES_OUT=$(OWN_OUT)/6_final.boxes \
+	  openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
+	$(PYTHON) scripts/ir_maps.py --ir $(SIGNOFF_OUT) --boxes $(OWN_OUT)/6_final.boxes --out $(OWN_OUT)/ir
 
 # ----------------------------------------------------------------------------
 # Excerpts for the run records
