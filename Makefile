@@ -126,9 +126,11 @@ xcheck_final:
 # Core clock skew at each corner, on the parasitics that sign-off extracted
 skew:
 	mkdir -p $(OWN_OUT)
-	$(call SKEW,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
-	$(call SKEW,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
-	$(call SKEW,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
+	status=0; \
+	$(call SKEW,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C) || status=1; \
+	$(call SKEW,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C) || status=1; \
+	$(call SKEW,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C) || status=1; \
+	exit $$status
 
 # Idle standard-cell power against the virus workload's
 idle_ratio:

@@ -10,7 +10,7 @@ Caorle-BRX Integration Notes
 1  Overview
 ************
 
-Caorle-BRX is delivered as a complete padded die of 2,805 um square in
+Caorle-BRX is delivered as a complete padded die of 2,865 um square in
 IHP SG13G2, with seal ring and fill. It runs from a 1.2 V core supply and a
 3.3 V I/O supply, takes three asynchronous clocks, and connects to an external
 ADC on the west edge and a host on the east edge. The ports and registers are

@@ -972,9 +972,11 @@ the butterfly and the measurement FIFO, which is built from flip-flops.
 
 The die is square, with seal ring and fill, and its outline is fixed at RTL
 freeze by 53% core utilisation (cells, taps and macros over the core area).
-It is derived below from the macro areas and the standard-cell area at N = 6.
-That area is the first placement's 1.34 mm2 at N = 8, less 0.13 mm2 for two
-channels, plus 0.05 mm2 for hold and clock-tree cells.
+It is derived below from the macro areas and the standard-cell area of the
+frozen netlist as the floorplan reads it: ABC's buffers removed, every flop
+mapped to its scan twin and the tie cells added (2_1_floorplan.odb of run 15,
+73,614 cells). Repair, the clock tree and hold cells add about 0.21 mm2 more
+after placement (run 13), so the routed core is near 57%.
 
 =============================================  ==============
 Item                                           Value
@@ -984,18 +986,19 @@ C0, C1, 2 x 784.48 x 191.34 um                 0.3002 mm2
 T, S, 2 x 416.64 x 118.78 um                   0.0990 mm2
 A0, A1, 2 x 596.48 x 118.78 um                 0.1417 mm2
 Macros                                         1.1435 mm2
-Standard cells at N = 6                        1.26 mm2
-Core area at 53%                               4.535 mm2
-Core side                                      2,130 um
+Standard cells of the frozen netlist           1.4009 mm2
+Core area at 53%                               4.801 mm2
+Core side, 2,191 um, rounded to the pad grid   2,190 um
 Pad cell height                                180 um
 Bond pad and seal ring offset                  140 um
-Core ring                                      16.5 um
-Pad ring per side, 180 + 140 + 16.5            336.5 um
-Die side, 2,130 + 2 x 336.5 = 2,803, rounded   2,805 um
+Core ring                                      17.5 um
+Pad ring per side, 180 + 140 + 17.5            337.5 um
+Die side, 2,190 + 2 x 337.5                    2,865 um
+Die area                                       8.208 mm2
 =============================================  ==============
 
 The 52 pad cells are 80 um wide. Between the two 180 um corner cells a side
-offers 2,165 um, against 1,360 um for the 17 pads of the west side.
+offers 2,225 um, against 1,360 um for the 17 pads of the west side.
 
 12.3  Macro placement
 =====================
@@ -1020,8 +1023,8 @@ The placement is listed from north to south.
 - A0, S and A1 on the south edge under the tracking channels, pins facing
   north, with 260 um between them.
 
-F, the butterfly channel, C and A stack to 950 um of the 2,130 um core height,
-which leaves 1,180 um for the narrow channel, T and the centre band. T is kept
+F, the butterfly channel, C and A stack to 950 um of the 2,190 um core height,
+which leaves 1,240 um for the narrow channel, T and the centre band. T is kept
 out of the north row, where it would sit in the gap between F0 and F1 that
 carries the twiddle and code spectrum paths.
 

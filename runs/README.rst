@@ -8,6 +8,8 @@ Each run that decided something is listed below, with its record beside this
 file. WNS and TNS are setup at the slow corner with 5% derates and the 3%
 setup uncertainty, from the flow's own estimate of placement parasitics with
 ideal clocks. Hold is read before any hold repair, so it is not a result.
+Runs 14 and 15 are read by ``signoff run`` on the routed database, with
+extracted parasitics and propagated clocks, in functional mode.
 Area is cell and macro area over the core. Runs 3 and 5 are read with the
 flow's own constraints, and their records give the functional mode alone.
 
@@ -134,3 +136,23 @@ flow's own constraints, and their records give the functional mode alone.
      - not routed
      - 52.1%
      - ``13_pin_grid.rst``
+   * - 14
+     - run 13, fillers after antenna repair
+     - GDS, complete sign-off run
+     - -0.728 (scan_out), -0.334 registers
+     - -2.1
+     - -0.106 slow, -0.024 fast
+     - 0
+     - 0 router, 107 deck (no fill)
+     - 55.3%
+     - ``14_first_route.rst``
+   * - 15
+     - derived outline, 400 um repeaters, gated scan outputs
+     - finished GDS, sign-off without drc and lvs
+     - -0.704
+     - -3.1
+     - -0.196 slow, -0.113 fast
+     - 0
+     - 0 router, deck not run
+     - see record
+     - ``15_derived_outline.rst``

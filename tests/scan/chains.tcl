@@ -7,8 +7,8 @@ set block [ord::get_db_block]
 write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_* bondpad_70x70} $::env(SCAN_NETLIST)
 
 # The next link of a chain from a net: a flop's SCD, or the scan_out pad,
-# found directly or through the buffers that repair put on the way and the
-# pad's scan_en gate.
+# found directly or through the buffers and delay cells that repair put on the
+# way, and the pad's scan_en gate.
 proc next_link {net pad depth} {
   foreach pin [$net getITerms] {
     set inst [$pin getInst]
@@ -20,7 +20,7 @@ proc next_link {net pad depth} {
     set inst [$pin getInst]
     set master [[$inst getMaster] getName]
     set through_gate [expr {[string match scan_out_gate_* [$inst getName]] && [[$pin getMTerm] getName] eq "A"}]
-    if {[$pin isInputSignal] && ([string match sg13g2_buf_* $master] || $through_gate)} {
+    if {[$pin isInputSignal] && ([regexp {^sg13g2_(buf|dlygate)} $master] || $through_gate)} {
       set found [next_link [[$inst findITerm X] getNet] $pad [expr {$depth - 1}]]
       if {$found ne {}} { return $found }
     }

@@ -8,50 +8,54 @@ code and carrier loops in a shared loop processor, and streams pseudorange measu
 host over SPI. The core runs at 117.5 MHz. The chip holds ten SRAM macros inside a 52-pad ring
 and is signed off flat as the level `caorle_chip`.
 
-![Placed chip](runs/placement.png)
+![Routed chip, run 15: SRAMs in blue, standard-cell rows in green, pad ring in orange](runs/layout_run15.png)
 
 ## Status
 
-The trial netlist stands at full size (six tracking channels) and is placed on its floorplan at
-117.5 MHz. Detailed routing, GDS and the sign-off groups beyond `lock`, `design`, `bench`, `coverage` and
-`mutants` have not been run, so the design is **not signed off**. The clock tree and global
-routing have been tried once (runs 8 and 9) on the RTL before the last reset fix of run 12. The bench, mutant and scan figures
-come from commit ee02bc5 (runs 10 and 12), the clock tree and global route figures from runs 8
-and 9 (RTL of commit b408bfe, before the reset fix of run 12), and the cell counts from run 7.
+The chip is routed and streamed to a GDS with seal ring and fill (run 15), and it is **not
+signed off**. The RTL is frozen at commit ee02bc5: from here on an RTL change needs a reason
+from a report, a review or a failing test. The outline that 53% utilisation gives from the
+frozen netlist (2,190 um core, 2,865 um die, specification section 12.2) is in the floorplan and
+is a goal on `die_area_um2` in `signoff/caorle_chip.toml`.
 
-The table lists the specification's targets against what has been measured.
+Run 14 made the first complete `signoff run` (every group, modes func, shift and mbist, slow,
+typical and fast corners) on the run 13 database, and gave `SIGNOFF FAIL`. Run 15, on the
+derived outline with the shorter clock tree and gated scan outputs, ran every group but `drc`
+and `lvs`. The figures below come from run 15 (commit 2e70793 for the flow) unless the row
+names another run, and each miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty | 117.5 MHz (8.51 ns) | register paths -0.002 ns at global route with the clock tree (run 9); +0.588 ns at placement, ideal clocks (run 12) | runs 9, 12 | nearly met, not routed |
-| Hold, 50 ps uncertainty, slow and fast | >= 0 | +0.037 ns slow, -0.003 ns fast after the tree and repair, at global route | run 9 | nearly met |
-| Core clock skew | 0.6 ns | 0.742 ns at global route (one arrival edge); 0.573 ns on placement wires | runs 8, 9 | open |
-| Static IR drop at 1.25 x virus power | 24 mV (1.6% at measured power) | not measured | | open |
-| Idle standard-cell power | <= 15% of full load | not measured | | open |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty | 117.5 MHz (8.51 ns) | -0.704 ns on 13 endpoints after detailed routing (+0.021 ns at global route) | run 15 | open |
+| Hold, 50 ps uncertainty, every corner | >= 0 | -0.196 ns slow, -0.113 ns fast at F2's B_DIN pins after routing; 914 hold cells | run 15 | open |
+| Core clock skew | 0.6 ns | 0.856 ns slow with 5% derates, 0.567 ns without (`make skew`) | run 15 | open |
+| Static IR drop at 1.25 x virus power | 24 mV (1.6% at measured power) | 0.649% (7.8 mV) at 1.0 x the workload's 95.3 mW, so 9.7 mV at 1.25 x | run 14 | met on run 14 |
+| Idle standard-cell power | <= 15% of full load | 30.6% (27.5 of 90.1 mW); the clock tree above the gates and the ungated register tree draw 16.4 mW in idle (`make idle_ratio`) | run 15 | open |
 | Search over all half-chip phases | <= 27,000 cycles | 25,865 cycles | bench, test=workload | met |
 | Slot boundary to first correlation | <= 64 core cycles | 36 at N = 6 (bench), 46 at N = 10 (unit bench) | test=swap, `make unit` | met |
-| Core utilisation | 53% | 52.1% | run 7, `make check` | met |
-| Placed cells | about 32,000 (estimate) | 82,167 instances at placement, 66,702 logic cells at synthesis | run 7 | above the estimate, see `runs/06_six_channels.rst` |
-| Testbench and mutants | bench passes; 85% of 30 and 70% of 20 mutants caught | ten runs pass; 26 of 30 and 15 of 20 caught | run 10, `make ci_signoff` | met |
-| RTL coverage | 90% of lines and of branches | 99.1% of lines, 97.5% of branches | `signoff run --only coverage` | met |
-| SIGNOFF PASS, seal ring and fill in the GDS | PASS | `SIGNOFF PARTIAL` (lock, design, bench, coverage, mutants) | `make ci_signoff` | open |
-| Scan shift and MBIST on the final netlist | pass | scan shift passes through all four chains on the placed netlist at both spi_cs_n levels (run 12); MBIST passes in RTL simulation (test=bist); no final netlist yet | run 12 | open |
+| Core utilisation at RTL freeze | 53% | 53.0% of the derived core at the floorplan, 55.3% routed (run 14 outline) | spec 12.2, runs 14, 15 | met |
+| Placed cells | about 32,000 (estimate) | 86,995 placed instances, 66,598 logic cells at synthesis | run 14 | above the estimate, see `runs/06_six_channels.rst` |
+| Testbench and mutants | bench passes; 85% of 30 and 70% of 20 mutants caught | ten runs pass; 86.7% and 75% caught | run 15 | met |
+| RTL coverage, in CI | 90% of lines and of branches | 99.1% of lines, 97.5% of branches | run 15, `make ci_signoff` | met |
+| SIGNOFF PASS, seal ring and fill in the GDS | PASS | `SIGNOFF FAIL` (run 14); run 15 fails slack, electrical, routing (a `tool:` row) | runs 14, 15 | open |
+| Scan shift and MBIST on the final netlist | pass | scan shift passes through all four chains of the routed database; the MBIST run passes in gate-level simulation of the final netlist (`gatesim`) | run 15 | met |
 | No control output unknown after reset (four-state) | pass | passes on the synthesised netlist | run 11, `make xcheck` | met on synthesis |
 
 Closed: specification and interface (`doc/`), review table with the tests that cover each
-finding, bit-exact reference model and vectors, full RTL, self-checking bench (ten runs, all
-passing, mutants above their bars), constraints for modes func, shift and mbist
-(`signoff run --early` passes), flow through detailed placement with four scan chains,
-floorplan check, the four-state reset check, and the scan shift simulation through every chain.
+finding, bit-exact reference model and vectors, full RTL (frozen), self-checking bench (ten
+runs, all passing, mutants above their bars), constraints for modes func, shift and mbist, the
+flow from RTL to a finished GDS (`make gds`), clock-domain crossings (every crossing listed,
+`signoff run --only crossings` passes), LVS, equivalence and gate-level simulation (run 14).
 
-The pad ring gives each signal port one pin and every macro pin lies on its routing track
-(run 13), so global routing runs without pin-access faults.
-
-Open: detailed routing, GDS, power and IR, the idle ratio, the 0.6 ns skew (0.742 ns at global
-route), setup of the scan_out pins at the functional period, gate-level MBIST and the RTL freeze. The nine mutant survivors and their
-reasons are in `runs/10_bench_mutants.rst`. Known limitations of the design (carrier loop phase
-reference, 1/8-chip code resolution) are listed in section 14 of the specification. The cell
-count is about twice the plan's estimate even at six channels (`runs/06_six_channels.rst`).
+Open, each in `signoff/pending`: setup and hold misses that appear after detailed routing
+(a scripted ECO on the routed database is next), slew and capacitance at SRAM pins and two
+clock roots with fanout above 8, the core clock skew with derates, DRC and LVS on the finished
+GDS of run 15 (about two hours of deck time), the idle ratio, the IR maps of run 15, and the
+sign-off record (`runs/signoff.csv`). The routing check counts the bond pads' TopMetal2 pins as
+nets above Metal5; that row is marked as a fault of the command. The nine mutant survivors and
+their reasons are in `runs/10_bench_mutants.rst`. Known limitations of the design (carrier loop
+phase reference, 1/8-chip code resolution) are listed in section 14 of the specification.
+Trunk placement that keeps clock buffers out of the butterfly channel has not been done.
 
 ## Layout of the repository
 
