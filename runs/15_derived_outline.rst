@@ -68,3 +68,26 @@ the tree builder.
 The project's own skew check on sign-off's parasitics read 0.856 ns at the
 slow corner with the 5% derates (early against late arrival, no common-path
 credit) and 0.567 ns without them, against 0.6 ns.
+
+4. Power, IR and the project's own checks
+-----------------------------------------
+
+The virus window (40,000 cycles of test=workload) drew 101.8 mW, 50.5 mW of
+it in the clock network. Static drop at that power was 7.79 mV on VDD
+(0.650%, at a clock buffer of the acquisition tree beside the butterfly
+channel) and 6.62 mV on VSS, fed only from the six core supply pairs. At
+1.25 times the power that is 9.7 and 8.3 mV against 24 mV
+(``make ir_maps``). The maps show the drop highest in the centre column from
+the butterfly channel down to T, where the SRAMs block Metal1 to Metal4.
+
+.. image:: 15_ir_vdd.png
+
+The idle run drew 27.5 mW in standard cells against 90.1 mW in the virus
+window, 30.6% against the 15% target (``make idle_ratio``). In idle, the
+clock tree above the unit gates and the ungated register sub-tree draw
+16.4 mW and the tracking unit 8.4 mW.
+
+The scan shift simulation passed through all four chains of the routed
+database at both spi_cs_n levels (``make scan_final``), after the chain
+tracer learned to follow up to 20 hold cells on a scan input. The skew check
+read 0.856 ns (slow, derated), 0.510 ns (typical) and 0.393 ns (fast).

@@ -34,7 +34,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
   set net    [[[$block findInst u_pad_scan_in_$chain] findITerm p2c] getNet]
   set length 0
   while {1} {
-    set link [next_link $net $pad 6]
+    set link [next_link $net $pad 20]
     if {$link eq {}} { error "chain $chain is broken after $length flops at net [$net getName]" }
     if {[lindex $link 0] eq "pad"} break
     incr length

@@ -28,17 +28,17 @@ names another run, and each miss stands in `signoff/pending` with its figure and
 |---|---|---|---|---|
 | Core clock, slow corner, 5% OCV, 3% setup uncertainty | 117.5 MHz (8.51 ns) | -0.704 ns on 13 endpoints after detailed routing (+0.021 ns at global route) | run 15 | open |
 | Hold, 50 ps uncertainty, every corner | >= 0 | -0.196 ns slow, -0.113 ns fast at F2's B_DIN pins after routing; 914 hold cells | run 15 | open |
-| Core clock skew | 0.6 ns | 0.856 ns slow with 5% derates, 0.567 ns without (`make skew`) | run 15 | open |
-| Static IR drop at 1.25 x virus power | 24 mV (1.6% at measured power) | 0.649% (7.8 mV) at 1.0 x the workload's 95.3 mW, so 9.7 mV at 1.25 x | run 14 | met on run 14 |
+| Core clock skew | 0.6 ns | 0.856 ns slow with 5% derates, 0.567 ns without; 0.510 ns typical, 0.393 ns fast (`make skew`) | run 15 | open at the slow corner |
+| Static IR drop at 1.25 x virus power | 24 mV (1.6% at measured power) | VDD 0.650% (7.8 mV) at 1.0 x the virus window's 101.8 mW, 9.7 mV at 1.25 x; VSS 8.3 mV at 1.25 x (maps in `runs/15_ir_vdd.png`, `runs/15_ir_vss.png`) | run 15 | met |
 | Idle standard-cell power | <= 15% of full load | 30.6% (27.5 of 90.1 mW); the clock tree above the gates and the ungated register tree draw 16.4 mW in idle (`make idle_ratio`) | run 15 | open |
 | Search over all half-chip phases | <= 27,000 cycles | 25,865 cycles | bench, test=workload | met |
 | Slot boundary to first correlation | <= 64 core cycles | 36 at N = 6 (bench), 46 at N = 10 (unit bench) | test=swap, `make unit` | met |
-| Core utilisation at RTL freeze | 53% | 53.0% of the derived core at the floorplan, 55.3% routed (run 14 outline) | spec 12.2, runs 14, 15 | met |
-| Placed cells | about 32,000 (estimate) | 86,995 placed instances, 66,598 logic cells at synthesis | run 14 | above the estimate, see `runs/06_six_channels.rst` |
+| Core utilisation at RTL freeze | 53% | 53.0% of the derived core at the floorplan, 52.7% routed (cells and macros over the core, fillers left out) | spec 12.2, run 15 | met |
+| Placed cells | about 32,000 (estimate) | 88,053 placed cells, 66,598 logic cells at synthesis | run 15 | above the estimate, see `runs/06_six_channels.rst` |
 | Testbench and mutants | bench passes; 85% of 30 and 70% of 20 mutants caught | ten runs pass; 86.7% and 75% caught | run 15 | met |
 | RTL coverage, in CI | 90% of lines and of branches | 99.1% of lines, 97.5% of branches | run 15, `make ci_signoff` | met |
 | SIGNOFF PASS, seal ring and fill in the GDS | PASS | `SIGNOFF FAIL` (run 14); run 15 fails slack, electrical, routing (a `tool:` row) | runs 14, 15 | open |
-| Scan shift and MBIST on the final netlist | pass | scan shift passes through all four chains of the routed database; the MBIST run passes in gate-level simulation of the final netlist (`gatesim`) | run 15 | met |
+| Scan shift and MBIST on the final netlist | pass | scan shift passes through all four chains of the routed database at both spi_cs_n levels (`make scan_final`); the MBIST run passes in gate-level simulation of the final netlist (`gatesim`) | run 15 | met |
 | No control output unknown after reset (four-state) | pass | passes on the synthesised netlist | run 11, `make xcheck` | met on synthesis |
 
 Closed: specification and interface (`doc/`), review table with the tests that cover each
@@ -50,8 +50,8 @@ flow from RTL to a finished GDS (`make gds`), clock-domain crossings (every cros
 Open, each in `signoff/pending`: setup and hold misses that appear after detailed routing
 (a scripted ECO on the routed database is next), slew and capacitance at SRAM pins and two
 clock roots with fanout above 8, the core clock skew with derates, DRC and LVS on the finished
-GDS of run 15 (about two hours of deck time), the idle ratio, the IR maps of run 15, and the
-sign-off record (`runs/signoff.csv`). The routing check counts the bond pads' TopMetal2 pins as
+GDS of run 15 (about two hours of deck time), the idle ratio (30.6%, mostly clock power in
+idle), and the sign-off record (`runs/signoff.csv`). The routing check counts the bond pads' TopMetal2 pins as
 nets above Metal5; that row is marked as a fault of the command. The nine mutant survivors and
 their reasons are in `runs/10_bench_mutants.rst`. Known limitations of the design (carrier loop
 phase reference, 1/8-chip code resolution) are listed in section 14 of the specification.
