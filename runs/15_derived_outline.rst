@@ -91,3 +91,4 @@ The scan shift simulation passed through all four chains of the routed
 database at both spi_cs_n levels (``make scan_final``), after the chain
 tracer learned to follow up to 20 hold cells on a scan input. The skew check
 read 0.856 ns (slow, derated), 0.510 ns (typical) and 0.393 ns (fast).
+The four-state reset check passed on the final netlist (``make xcheck_final``).

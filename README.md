@@ -39,7 +39,7 @@ names another run, and each miss stands in `signoff/pending` with its figure and
 | RTL coverage, in CI | 90% of lines and of branches | 99.1% of lines, 97.5% of branches | run 15, `make ci_signoff` | met |
 | SIGNOFF PASS, seal ring and fill in the GDS | PASS | `SIGNOFF FAIL` (run 14); run 15 fails slack, electrical, routing (a `tool:` row) | runs 14, 15 | open |
 | Scan shift and MBIST on the final netlist | pass | scan shift passes through all four chains of the routed database at both spi_cs_n levels (`make scan_final`); the MBIST run passes in gate-level simulation of the final netlist (`gatesim`) | run 15 | met |
-| No control output unknown after reset (four-state) | pass | passes on the synthesised netlist | run 11, `make xcheck` | met on synthesis |
+| No control output unknown after reset (four-state) | pass | passes on the synthesised netlist and on the final netlist of run 15 | run 11, `make xcheck`, `make xcheck_final` | met |
 
 Closed: specification and interface (`doc/`), review table with the tests that cover each
 finding, bit-exact reference model and vectors, full RTL (frozen), self-checking bench (ten
