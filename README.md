@@ -62,7 +62,7 @@ Trunk placement that keeps clock buffers out of the butterfly channel has not be
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `caorle_chip` holds the pad ring |
-| `tb/` | self-checking top-level testbench (`caorle_tb`), and `tb/pending` |
+| `tb/` | self-checking top-level testbench (`caorle_tb`) |
 | `model/` | bit-exact reference model in Python |
 | `tests/cases/` | test vectors, with their generator `generate_cases.py` |
 | `tests/model/`, `tests/unit/` | the model's self-test and unit benches of the acquisition, tracking and host units |
@@ -94,7 +94,15 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected 
 (`scripts/check_floorplan`), the four-state reset check (`make xcheck`) and the scan shift
 simulation (`make scan`). `.ci/run` calls it, and it took 13 minutes from a clean clone on 15 cores.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make early`, `make check`,
-`make unit`, `make timing`, `make picture`. The model's self-test is
+`make signoff` rebuilds the chip to its finished GDS (`make gds`: flow, seal ring and fill) and
+runs `signoff run signoff/caorle_chip.toml` with every group, then the project's own checks:
+the scan shift simulation on the routed database (`make scan_final`), the four-state reset check
+on the final netlist (`make xcheck_final`), the core clock skew at each corner (`make skew`), the
+idle ratio (`make idle_ratio`) and the IR maps at 1.25 times the virus power (`make ir_maps`).
+It takes about four hours on 15 cores, two of them in the DRC deck, and runs outside CI.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make global_route`,
+`make route`, `make finish`, `make early`, `make check`, `make unit`, `make timing`,
+`make picture`. The model's self-test is
 `python3 tests/model/test_model.py`, and `python3 tests/cases/generate_cases.py` remakes the
 vectors.
