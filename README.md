@@ -92,7 +92,7 @@ unit benches (`make unit`) beside the flow through placement (which stops on an 
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), then
 `signoff run --early` on the placed database, the floorplan and scan check
 (`scripts/check_floorplan`), the four-state reset check (`make xcheck`) and the scan shift
-simulation (`make scan`). `.ci/run` calls it, and it took 13 minutes from a clean clone on 15 cores.
+simulation (`make scan`). `.ci/run` calls it, and it took 16 minutes from a clean clone on 15 cores (commit 2305b50).
 
 `make signoff` rebuilds the chip to its finished GDS (`make gds`: flow, seal ring and fill) and
 runs `signoff run signoff/caorle_chip.toml` with every group, then the project's own checks:
