@@ -93,3 +93,9 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_search_cycles"
 max    = 27000
+
+# Outline fixed at RTL freeze: 53% core utilisation of the frozen netlist
+# (1.401 mm2 of cells and 1.143 mm2 of SRAM in a 2,190 um core, 2,865 um die)
+[[goal]]
+figure = "die_area_um2"
+max    = 8208225

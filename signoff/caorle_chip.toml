@@ -109,11 +109,6 @@ name   = ["u_pad_fe_gain_*/pad", "u_pad_irq/pad", "u_pad_time_mark/pad", "u_pad_
           "u_pad_spi_miso/pad", "u_pad_scan_out_*/pad"]
 reason = "the 10 pF board load lies above the pad's Liberty limit but inside its delay tables"
 
-# Outline fixed at RTL freeze (specification section 12.2)
-[[goal]]
-figure = "die_area_um2"
-max    = 8208225.0
-
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
