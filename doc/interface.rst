@@ -75,7 +75,7 @@ load.
      - S
      - clk_core
      - shift only, valid by 30 ns after the launching edge
-     - 0 in RTL, chain end in the stitched netlist
+     - 0 while scan_en is 0
    * - adc_clk
      - in
      - W
@@ -137,6 +137,18 @@ load.
      - as irq
      - 0
 
+The supply ports are listed below. Their pads on each side are given in the
+integration notes.
+
+==========  ======  ========  ===========================================
+Port        Type    Nominal   Pads
+==========  ======  ========  ===========================================
+VDD         power   1.2 V     6 (west 1, east 2, south 1, north 2)
+VSS         ground  0 V       6, each beside a VDD pad except on the south
+IOVDD       power   3.3 V     4, one on each side
+IOVSS       ground  0 V       4, each beside an IOVDD pad
+==========  ======  ========  ===========================================
+
 The pin timing follows from the board's budgets, which are listed below. An
 output's minimum delay of 0 ns means that it does not change before the edge
 that launches it.
@@ -188,9 +200,12 @@ Bits       Field      Meaning
 =========  =========  ===============================================
 
 The address wraps within its 10 bits. In a write transaction each data frame
-is written to the current address after its 32nd bit. In a read transaction
-MISO carries zeros during the command frame, and each data frame carries the
-word at the current address.
+is written to the current address after its 32nd bit, and MISO carries no
+defined data and must be ignored. In a read transaction MISO carries zeros
+during the command frame, and each data frame carries the word at the current
+address. MOSI is ignored in the data frames of a read. A frame cut short by
+``spi_cs_n`` rising has no effect, and a command frame cut short before its
+12th bit starts no transaction.
 
 3.2  Read timing
 ================
@@ -239,8 +254,10 @@ A write is performed at the current address once the core has taken the
 frame, before the next frame ends. A refused write is dropped and
 sets its ERROR bit. A refused read returns 0 and sets its ERROR bit when the
 word has been shifted out. An access to an unmapped address is refused with
-``ERROR.bad_address``. Writes to read-only registers are dropped without an
-error. Reads have no side effect except on ``MEAS_DATA``.
+``ERROR.bad_address``. Writes to read-only registers and to unlisted bits are
+dropped without an error, except that a write to a datapath register in reset
+is refused as in section 6.2. Reads have no side effect except on
+``MEAS_DATA``.
 
 3.5  Measurement read
 =====================
@@ -302,7 +319,8 @@ Address      Name          Access  Content
 0x200-0x2FF  S window      RW      schedule words 0 to 255
 ===========  ============  ======  ==============================================
 
-Unlisted bits read 0. All registers are reset by ``rst_n``. The registers
+Every other address is unmapped (section 3.4). Unlisted bits read 0. All
+registers are reset by ``rst_n``. The registers
 marked below as datapath registers are also reset by the core soft reset and
 the BIST hold.
 
@@ -334,11 +352,22 @@ Bits   Field         Access  Reset  Description
 [4]    bist_invert   RW      0      1 inverts the expected data of the next run
 =====  ============  ======  =====  ===========================================================
 
-``seq_run`` is cleared by hardware when ``core_reset`` or ``sample_reset`` is
-set and when a BIST run starts. A write that sets ``seq_run`` is refused if
+CTRL is written as a whole, so every write gives all five bits. ``seq_run``
+is changed only by a CTRL write. A write that sets ``seq_run`` is refused if
 either reset bit is 1 after the write, if the same write sets ``bist_start``,
-or while BIST runs. ``seq_run`` then stays 0 and ``ERROR.soft_reset_access`` is
-set.
+or while BIST runs. ``seq_run`` then becomes 0 and ``ERROR.soft_reset_access``
+is set, and the other bits of the write take effect. Every write that sets a
+reset bit or starts BIST therefore leaves ``seq_run`` at 0.
+
+After ``sample_reset`` is cleared, ``seq_run`` must be set by a later write
+frame. A single write that clears ``sample_reset`` and sets ``seq_run`` is
+accepted, but the sample side can take the first slot configuration as
+already acknowledged, and no slot then starts until ``seq_run`` is cleared and
+set again.
+
+``bist_invert`` is taken when a run starts and can be changed during a run
+without effect on it. A ``bist_start`` while a run is in progress is ignored
+and sets no error.
 
 4.4  STATUS (0x002)
 ===================
@@ -353,10 +382,10 @@ Bits     Field           Access  Reset  Description
 [2]      spectrum_valid  RO      0      C holds the spectrum of ACQ_PRN (datapath)
 [3]      bist_busy       RO      0      BIST running
 [4]      bist_done       RO      0      BIST run completed, cleared by the next start
-[5]      bist_fail       RO      0      a macro failed in the last run
+[5]      bist_fail       RO      0      a macro failed in the last run, or so far in the current one
 [6]      seq_running     RO      0      sequencer or its last loop pass running (datapath)
 [7]      meas_empty      RO      1      measurement FIFO empty (datapath)
-[12:8]   meas_count      RO      0      entries in the FIFO, 0 to 16 (datapath)
+[12:8]   meas_count      RO      0      entries not yet popped, 0 to 16 (datapath)
 [15:13]  seq_slot        RO      0      slot being correlated (datapath)
 =======  ==============  ======  =====  ==============================================================
 
@@ -410,9 +439,9 @@ completed search until the next one completes.
 Register     Bits     Access  Reset  Description
 ===========  =======  ======  =====  =====================================================================
 ACQ_PRN      [9:0]    RW      0      G2 state, bit i in stage i + 1. A write while idle starts the pass
-ACQ_FREQ     [31:0]   RW      0      capture frequency word, taken at the first captured sample
+ACQ_FREQ     [31:0]   RW      0      capture frequency word, taken when ACQ_START is accepted
 ACQ_START    [2:0]    WO      0      slot to capture
-ACQ_START    [31]     WO      0      1 starts an acquisition, a write with 0 has no effect
+ACQ_START    [31]     WO      0      1 starts an acquisition, a write with 0 has no effect, reads 0
 ACQ_RESULT   [10:0]   RO      0      peak index k
 ACQ_RESULT   [18:16]  RO      0      captured slot
 ACQ_RESULT   [31:24]  RO      0      captured visit, the epoch counter modulo 256
@@ -424,7 +453,9 @@ ACQ_CYCLES   [31:0]   RO      0      cycles of the last search, forward FFT star
 
 A write to ACQ_PRN or ACQ_START while ``acq_busy`` is 1 is refused, and ACQ_PRN
 keeps its value. A start with ``spectrum_valid`` = 0 runs the code spectrum
-pass for the PRN held in ACQ_PRN. The acquisition sequence, the capture abort and the phase
+pass for the PRN held in ACQ_PRN. ACQ_FREQ is not refused while busy, and a
+value written after the start has been accepted applies to the next
+acquisition. The acquisition sequence, the capture abort and the phase
 conversion are given in specification 7.1 and 7.2.
 
 4.8  Staging and sequencer registers (0x020 to 0x024)
@@ -455,7 +486,8 @@ the end of its pass over that slot.
 ==============================================
 
 MEAS_DATA returns measurement words as in section 3.5. BIST_RESULT holds one
-fail bit per macro for the last run, cleared when a run starts.
+fail bit per macro for the last run. It is cleared when a run starts, and
+during a run it shows the failures found so far.
 
 =============  ======  ======  =====  ==========================================
 Register       Bits    Access  Reset  Description
@@ -484,10 +516,15 @@ are refused while ``STATUS.seq_running`` is 1.
 ********************************
 
 Requests from the host and from the units can meet on the resources below. For
-each meeting the table gives the outcome, or states that the order is free and
-what either order gives. The sequencer, loop processor and FFT engine are
-inside the core datapath. BIST does not meet them, because it holds them in
-reset.
+each meeting the tables give the outcome, or state that the order is free and
+what either order gives. The host issues one access at a time, so two host
+requests never meet. The sequencer, loop processor and FFT engine are inside
+the core datapath. BIST does not meet them, because it holds them in reset.
+
+5.1  Memories
+=============
+
+The meetings on the memories are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -501,10 +538,12 @@ reset.
      - Fixed priority per cycle: sequencer, loop processor, host. The others
        wait. At a swap S is reserved for the sequencer, and an access already
        issued ends in one cycle. The longest wait of a host read is derived
-       in specification 9.
+       in specification 9, and it ends inside the read deadline.
    * - S words
      - host write and sequencer or loop processor
-     - Cannot meet. Host writes are refused while ``seq_running`` is 1.
+     - Cannot meet. Host writes are refused (``s_write_refused``) while
+       ``seq_running`` is 1, which covers the loop processor's pass after a
+       stop.
    * - S words
      - host read and loop processor write-back of the same word
      - Order free. The host reads the old or the new word, not a mix of
@@ -514,15 +553,11 @@ reset.
      - sequencer prefetch and loop processor write-back of one slot
      - The sequencer prefetches a slot only after the loop processor has
        written it back.
-   * - Staging registers
-     - host write and loop processor install
-     - Host writes are refused while go is 1. A write in the cycle that go is
-       cleared is refused.
    * - T
      - host and FFT engine
-     - Host accesses are refused (``t_refused``) while ``acq_busy`` is 1. A
-       command that starts the engine in the same cycle as a T access is
-       accepted, and the T access is refused.
+     - Host accesses are refused (``t_refused``) while ``acq_busy`` is 1. An
+       acquisition command and a T access both come from the host, so they
+       never meet.
    * - F0 to F3, C0, C1
      - code spectrum pass, capture and search
      - One acquisition controller runs them in sequence. ``ACQ_PRN`` and
@@ -532,35 +567,111 @@ reset.
      - The sequencer has priority, and a loop processor read already issued
        ends in one cycle. The dump writes the ending slot's words and the loop
        processor reads the previous slot's, and the data do not meet.
+   * - T, S, datapath registers
+     - host access and core soft reset or BIST run
+     - Refused with ``soft_reset_access`` while the datapath is in reset and
+       for one core cycle after (section 6.2). A read returns 0 and sets the
+       bit when its word has been shifted out. The contents of T and S are
+       undefined afterwards.
    * - All macros
      - BIST and host
-     - Host accesses to T, S and the datapath registers are refused
-       (``soft_reset_access``) while BIST runs.
-   * - Measurement FIFO
-     - push and fetch on an empty FIFO in one cycle
-     - Order free. The fetch returns the empty marker, or the new entry's low
-       word and advances.
-   * - Measurement FIFO
-     - push and commit on a full FIFO in one cycle
-     - Order free. The new entry is stored, or dropped with ``meas_overflow``.
-   * - Measurement FIFO
-     - commit and roll-back
+     - As above, while BIST runs. The host has no access to F, C and A.
+
+5.2  Measurement FIFO
+=====================
+
+The meetings on the measurement FIFO are listed below. A fetch, a commit and a
+roll-back come from the host's transactions (section 3.5), and a push from the
+loop processor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
+   * - push and fetch in one cycle, with no entry left to fetch
+     - The fetch sees the FIFO before the push and returns the empty marker.
+       The new entry is read by the next fetch.
+   * - push and commit on a full FIFO in one cycle
+     - The push sees the FIFO before the commit, so the new entry is dropped
+       with ``meas_overflow``.
+   * - push on a full FIFO and entries being read
+     - The new entry is dropped whole with ``meas_overflow``. Entries being
+       read count as full places until they are popped. The loop processor
+       does not stall, and entries being read stay unchanged.
+   * - push and a fetch, commit or roll-back on a FIFO that is not full
+     - Order free. The push takes a free place and changes no entry being read.
+   * - commit and roll-back
      - The commit comes first, because ``spi_cs_n`` rises at least 40 ns
        after the last frame.
-   * - Measurement FIFO
-     - push on a full FIFO and entries being read
-     - The new entry is dropped whole with ``meas_overflow``. The loop
-       processor does not stall, and entries being read stay unchanged.
+   * - push and a read of ``STATUS``
+     - Order free. ``meas_count`` and ``meas_empty`` show the FIFO with or
+       without the new entry.
+
+5.3  Registers
+==============
+
+The meetings of host accesses with updates by the units are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Register
+     - Requests that meet
+     - Outcome
    * - ERROR, IRQ_STATUS
-     - clearing write and new event in one cycle
-     - The bit stays set.
+     - clearing write and new event of the same bit in one cycle
+     - The bit stays set. An ERROR bit that is already 1 sets no new
+       ``IRQ_STATUS.error``.
+   * - IRQ_STATUS.meas_ready
+     - clearing write and entries in the FIFO
+     - The bit stays set, because it is set in every cycle while entries
+       remain.
    * - CTRL.seq_run
-     - host write and hardware clear
-     - A clear by a reset or a BIST start wins.
+     - host write and a reset bit or BIST start
+     - A write that sets ``seq_run`` together with a reset bit or
+       ``bist_start``, or while BIST runs, is refused (section 4.3).
+   * - CTRL.bist_start
+     - write while a run is in progress
+     - Ignored without an error. The run continues with its own
+       ``bist_invert``.
+   * - Staging registers
+     - host write and loop processor install
+     - Host writes are refused while go is 1. A write in the cycle that go is
+       cleared is refused.
+   * - ACQ_PRN
+     - host write and the last busy cycle of a search or pass
+     - A write that meets the last busy cycle keeps the old PRN without an
+       error, and the engine, already idle when the command reaches it, runs
+       a code spectrum pass for that old PRN. ``spectrum_valid`` then refers
+       to the value that ACQ_PRN shows, and the host finds its write lost by
+       reading ACQ_PRN back. A host that writes only while ``acq_busy`` is 0
+       never meets this case.
+   * - ACQ_START, STATUS.acq_done
+     - host write and the last busy cycle of a search or pass
+     - The start is accepted without ``acq_refused``, because the engine is
+       idle when the command reaches it. ``STATUS.acq_done`` keeps the value
+       that it had before that cycle, so an ended search does not set it and
+       the accepted start does not clear it. ``IRQ_STATUS.acq_done`` is set
+       if a search ended, and its results stand until the new one ends. A
+       host that writes only while ``acq_busy`` is 0 never meets this case.
+   * - ACQ_FREQ
+     - host write and an accepted start
+     - The start takes the value held before it. A later write applies to the
+       next acquisition.
    * - Result registers
      - host read and search completion
      - Order free per register. The results are stable from ``acq_done``
        until the next search completes.
+   * - STATUS, SEQ_SWAP
+     - host read and unit update
+     - Order free. A read samples the whole word in one core cycle, so it
+       gives every field before or after the update.
+   * - BIST_RESULT, STATUS.bist_fail
+     - host read during a run
+     - The read shows the failures found so far in the run.
    * - Slot configuration
      - sequencer and slot timer
      - One configuration is pending at most. The sequencer sends the next one
