@@ -156,3 +156,13 @@ flow's own constraints, and their records give the functional mode alone.
      - 0 router, deck not run
      - see record
      - ``15_derived_outline.rst``
+   * - 16
+     - run 15 database, wire RC fitted to extraction
+     - global route estimate against sign-off extraction (no flow run)
+     - -0.375 (estimate), -0.704 extracted
+     - -3.7 (estimate), -3.1 extracted
+     - -0.140 slow, -0.101 fast (estimate)
+     - 0
+     - n/a
+     - as run 15
+     - ``16_parasitics.rst``
