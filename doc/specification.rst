@@ -150,6 +150,44 @@ clocks by clk_core. The unit clock gates (acquisition, one per tracking
 channel, loop processor, BIST) are ``sg13g2_slgcp_1`` cells with their test
 enable on ``scan_en`` and pass the clock during shift.
 
+3.4  Clock gates
+================
+
+The unit clock gates sit in ``clock_reset`` behind the ``clock_gate`` wrapper.
+Each latches its enable while clk_core is low, so the registers behind it get
+exactly the edges that end the cycles in which the enable is 1. Gating only
+removes edges on which those registers hold. Every gate except the BIST gate
+is also open while the datapath is in reset (section 4.4), and every gate is
+open in shift mode. The gates are listed below.
+
+==============  ============================================  ===================================================
+Gate            Registers                                     Enable
+==============  ============================================  ===================================================
+Acquisition     ``fft_engine`` past its controller, F, C, T   engine busy or twiddle access in the next cycle,
+                                                              BIST bus enable, BIST request
+Channel c       ``track_channel`` c                           tracking with samples in flight, loading the next
+                                                              slot's context, or on the used dump chain in a swap
+Loop processor  ``loop_processor``, measurement FIFO entries  loop request or busy, BIST request
+BIST            ``mbist``                                     BIST request or start
+==============  ============================================  ===================================================
+
+The measurement FIFO entries take the loop processor's gated clock. An entry
+is written only by a push, which the loop processor raises while it is busy,
+and busy holds that gate open. The channel enables are described in
+section 8.3.
+
+In idle (section 10) only the registers that idle needs are clocked by
+clk_core without a gate: ``reg_file`` with its synchronisers,
+``slot_sequencer``, the read side of the sample FIFO, the slot configuration
+acknowledge synchroniser, the measurement FIFO pointers and read word, the S
+wrapper, the reset synchronisers and hold registers, the acquisition
+controller's command and gate enable registers, which must see a command while
+the gate is closed, and the A0 and A1 wrappers, which the sequencer writes at
+every swap and whose BIST bus registers share the macro clock net
+(section 5.2). The limit on idle power counts the clock tree above
+the gates, so the registers that idle does not need are kept off this sub-tree
+(run 15 idle ratio 30.6% against 15%).
+
 **********
 4  Resets
 **********
@@ -787,11 +825,21 @@ N      SEQ_SWAP    With the 19 cycles  Source
 ======================
 
 Each channel holds a carrier NCO, a code NCO with its Gold code generator and
-five correlators (section 6.9). Its clock is gated off while it is not enabled
-in the current slot's header, except during each dump. The dump chain passes
-through every channel, so every channel is clocked for about 5N/2 + 1 cycles a
-slot. A channel with a shadow context loads it at the swap and starts its sums
-from zero.
+five correlators (section 6.9). A channel with a shadow context loads it at the
+swap and starts its sums from zero.
+
+A channel is clocked while it tracks in the current slot with samples in the
+pipeline, while it loads its shadow context for the next slot, and during a
+swap if it lies on the used part of the dump chain. The chain runs from channel
+N - 1 down to channel 0, so a swap clocks channel c when c or a channel above
+it is enabled in the ending slot or in the next one, or may hold sums. A
+channel may hold sums after any cycle in which it was clocked outside a dump
+shift, and after every datapath reset, because the sums have no reset. A
+complete dump shifts zeros into every channel that it clocks, and the channels
+above them already hold zeros, so the dump writes zeros for those channels and
+every channel starts its next slot from zero sums. The loop processor never
+reads the words of a disabled channel. With no channel enabled, no channel is
+clocked after the first swap that follows a reset.
 
 8.4  Loop processor
 ===================
@@ -821,9 +869,10 @@ staging registers never stay locked.
 8.5  Measurement FIFO
 =====================
 
-The FIFO holds 16 entries of two words. A push into a full FIFO drops the new
-entry whole, sets ``ERROR.meas_overflow`` and does not stall the loop
-processor.
+The FIFO holds 16 entries of two words. The entries are clocked by the loop
+processor's gate (section 3.4), and the pointers and the read word by
+clk_core. A push into a full FIFO drops the new entry whole, sets
+``ERROR.meas_overflow`` and does not stall the loop processor.
 The read side is speculative. A fetch returns the word at the read position and
 advances it by one word. A commit pops every entry whose high word lies before
 the most recent fetch that returned a word, because that word is still in the
@@ -862,8 +911,16 @@ reservation of 29 cycles at N = 10, three loop processor accesses and one
 issued access can come before the host's access, 65 cycles in all. The word is
 then held 69 cycles after the command event, 11 cycles inside its deadline.
 The loop processor therefore leaves S free for at least one cycle after every
-three accesses. The protocol at the pins and the register map are given in the
-interface specification.
+three accesses.
+
+The address of each access is decoded in the cycle in which it is loaded, and
+the read multiplexer and the issue step use only that registered decode, a
+one-hot select for the registers. No path therefore runs from the address
+register through the multiplexer in one cycle (run 15 sign-off: setup
+-0.704 ns on the register read path), and the read latency is unchanged.
+
+The protocol at the pins and the register map are given in the interface
+specification.
 
 **********
 10  Power
@@ -893,8 +950,10 @@ belongs to it.
 Idle is the state between positioning epochs, in which only the sample
 interface, the sequencer and the SPI run. The sequencer cycles through slots
 with no channel enabled, no acquisition or BIST runs, and the host polls
-``STATUS`` over SPI. The channels are still clocked during each dump
-(section 8.3). The idle run measures a 40,000-cycle window in that state.
+``STATUS`` over SPI. The acquisition, channel and BIST clocks are off, and the
+loop processor's clock runs only for its short pass over the empty slot after
+each swap (section 3.4). The idle run measures a 40,000-cycle window in that
+state.
 Its standard-cell power, including the clock tree above every gate, must be at
 most 15% of the virus window's.
 
@@ -908,7 +967,10 @@ most 15% of the virus window's.
 Scan uses four chains of balanced length, shifted at 25 MHz from clk_core
 through the test clock muxes and stitched after placement. No chain ends on the
 first stage of a synchroniser. In shift mode the scan pins have 10 ns input
-and output delay on clk_core, and functional outputs are not observed. The
+and output delay on clk_core. The tester applies the functional inputs 10 ns
+into each shift cycle and holds them to its end, so they have 10 ns as both
+their earliest and latest input delay, and functional outputs are not
+observed. The
 scan shift simulation on the final netlist shifts patterns through all chains,
 including the soft reset bits and the BIST hold, with ``spi_cs_n`` at both
 levels.

@@ -3,6 +3,7 @@
 // ============================================================================
 module meas_fifo (
   input  logic        clk,
+  input  logic        entry_clk,
   input  logic        rst_n,
 
   // Loop processor side
@@ -32,16 +33,21 @@ module meas_fifo (
   logic [4:0]  commit_target;
   logic [4:0]  read_pointer_next;
   logic        read_high_next;
+  logic        entry_write;
 
   assign count          = write_pointer - commit_pointer;
   assign empty          = (write_pointer == commit_pointer);
   assign full           = (count == 5'(DEPTH));
   assign fetch_ready    = (read_pointer != write_pointer);
   assign overflow_pulse = push && full;
+  assign entry_write    = push && !full;
 
   // Entry storage
-  always_ff @(posedge clk) begin
-    if (push && !full) begin
+  // The entries take the loop processor's gated clock. A push is raised only
+  // while the loop processor is busy, and busy holds that gate open, so every
+  // write still gets its edge and the entries hold in idle.
+  always_ff @(posedge entry_clk) begin
+    if (entry_write) begin
       entries[write_pointer[3:0]] <= push_entry;
     end
   end
@@ -49,7 +55,7 @@ module meas_fifo (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-    end else if (push && !full) begin
+    end else if (entry_write) begin
       write_pointer <= write_pointer + 5'd1;
     end
   end

@@ -117,6 +117,29 @@ module reg_file #(
     STATE_DONE
   } state_t;
 
+  // One select bit for each readable register
+  typedef struct packed {
+    logic id;
+    logic ctrl;
+    logic status;
+    logic error;
+    logic irq_status;
+    logic irq_mask;
+    logic acq_prn;
+    logic acq_freq;
+    logic acq_result;
+    logic acq_peak;
+    logic acq_second;
+    logic acq_noise;
+    logic acq_cycles;
+    logic stage0;
+    logic stage1;
+    logic stage2;
+    logic stage_ctrl;
+    logic seq_swap;
+    logic bist_result;
+  } read_select_t;
+
   // Handshake
   logic        cmd_sync;
   logic        cmd_seen;
@@ -167,9 +190,22 @@ module reg_file #(
   logic        access_t_window;
   logic        access_s_window;
   logic        access_meas;
+  logic        access_stage;
   logic        reset_logic;
   logic [31:0] register_rdata;
   logic        register_write;
+  read_select_t read_select;
+
+  // Next access
+  logic [9:0]  next_address;
+  logic        address_load;
+  logic        next_t_window;
+  logic        next_s_window;
+  logic        next_meas;
+  logic        next_stage;
+  logic        next_reset_logic;
+  logic        next_bad;
+  read_select_t next_select;
 
   // Registers
   logic [7:0]  error_status;
@@ -242,70 +278,119 @@ module reg_file #(
   // --------------------------------------------------------------------------
   // Access decode
   // --------------------------------------------------------------------------
-  assign access_t_window = (access_address[9:8] == WINDOW_TWIDDLE);
-  assign access_s_window = (access_address[9:8] == WINDOW_SCHEDULE);
-  assign access_meas     = (access_address == ADDR_MEAS_DATA);
+  // The address of the next access is decoded while access_address is
+  // loaded, and only the registered decode reaches the read multiplexer and
+  // the issue step. access_address itself drives the memory windows and the
+  // register writes.
+  always_comb begin
+    next_address = cmd_held[9:0];
+    address_load = 1'b0;
+    if (state == STATE_IDLE && frame_pending) begin
+      next_address = txn_address + {9'd0, txn_increment & !txn_write};
+      address_load = txn_active && !(txn_write && awaiting_command_end);
+    end else if (state == STATE_IDLE && cmd_pending && !(end_pending && end_first)) begin
+      address_load = !cmd_held[11];
+    end
+  end
+
+  assign next_t_window = (next_address[9:8] == WINDOW_TWIDDLE);
+  assign next_s_window = (next_address[9:8] == WINDOW_SCHEDULE);
+  assign next_meas     = (next_address == ADDR_MEAS_DATA);
+  assign next_stage    = (next_address >= ADDR_STAGE0) && (next_address <= ADDR_STAGE_CTRL);
 
   // Logic behind these addresses is held in reset by a soft reset or BIST
+  assign next_reset_logic = next_t_window | next_s_window | next_meas | next_stage
+                          | (next_address[9:3] == 7'b0000_010);
+
   always_comb begin
-    reset_logic = access_t_window | access_s_window | access_meas;
-    if (access_address[9:3] == 7'b0000_010) begin
-      reset_logic = 1'b1;
-    end
-    if (access_address >= ADDR_STAGE0 && access_address <= ADDR_STAGE_CTRL) begin
-      reset_logic = 1'b1;
+    next_bad = 1'b0;
+    case (next_address)
+      ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_ERROR, ADDR_IRQ_STATUS, ADDR_IRQ_MASK,
+      ADDR_ACQ_PRN, ADDR_ACQ_FREQ, ADDR_ACQ_START, ADDR_ACQ_RESULT, ADDR_ACQ_PEAK,
+      ADDR_ACQ_SECOND, ADDR_ACQ_NOISE, ADDR_ACQ_CYCLES,
+      ADDR_STAGE0, ADDR_STAGE1, ADDR_STAGE2, ADDR_STAGE_CTRL, ADDR_SEQ_SWAP,
+      ADDR_MEAS_DATA, ADDR_BIST_RESULT: next_bad = 1'b0;
+      default:                          next_bad = !(next_t_window | next_s_window);
+    endcase
+  end
+
+  always_comb begin
+    next_select             = '0;
+    next_select.id          = (next_address == ADDR_ID);
+    next_select.ctrl        = (next_address == ADDR_CTRL);
+    next_select.status      = (next_address == ADDR_STATUS);
+    next_select.error       = (next_address == ADDR_ERROR);
+    next_select.irq_status  = (next_address == ADDR_IRQ_STATUS);
+    next_select.irq_mask    = (next_address == ADDR_IRQ_MASK);
+    next_select.acq_prn     = (next_address == ADDR_ACQ_PRN);
+    next_select.acq_freq    = (next_address == ADDR_ACQ_FREQ);
+    next_select.acq_result  = (next_address == ADDR_ACQ_RESULT);
+    next_select.acq_peak    = (next_address == ADDR_ACQ_PEAK);
+    next_select.acq_second  = (next_address == ADDR_ACQ_SECOND);
+    next_select.acq_noise   = (next_address == ADDR_ACQ_NOISE);
+    next_select.acq_cycles  = (next_address == ADDR_ACQ_CYCLES);
+    next_select.stage0      = (next_address == ADDR_STAGE0);
+    next_select.stage1      = (next_address == ADDR_STAGE1);
+    next_select.stage2      = (next_address == ADDR_STAGE2);
+    next_select.stage_ctrl  = (next_address == ADDR_STAGE_CTRL);
+    next_select.seq_swap    = (next_address == ADDR_SEQ_SWAP);
+    next_select.bist_result = (next_address == ADDR_BIST_RESULT);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_t_window <= 1'b0;
+      access_s_window <= 1'b0;
+      access_meas     <= 1'b0;
+      access_stage    <= 1'b0;
+      reset_logic     <= 1'b0;
+      access_bad      <= 1'b0;
+      read_select     <= '0;
+      read_select.id  <= 1'b1;
+    end else if (address_load) begin
+      access_t_window <= next_t_window;
+      access_s_window <= next_s_window;
+      access_meas     <= next_meas;
+      access_stage    <= next_stage;
+      reset_logic     <= next_reset_logic;
+      access_bad      <= next_bad;
+      read_select     <= next_select;
     end
   end
 
   assign access_refused = datapath_in_reset & reset_logic;
 
   // Staged words are held while the loop processor may install them
-  assign access_stage_refused = access_write & stage_go
-                              & (access_address >= ADDR_STAGE0) & (access_address <= ADDR_STAGE_CTRL);
+  assign access_stage_refused = access_write & stage_go & access_stage;
 
   // seq_run may only be set with both reset bits clear and no BIST run
   assign seq_run_refused = access_write & (access_address == ADDR_CTRL) & access_wdata[0]
                          & (access_wdata[1] | access_wdata[2] | access_wdata[3] | bist_busy);
 
-  always_comb begin
-    access_bad = 1'b0;
-    case (access_address)
-      ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_ERROR, ADDR_IRQ_STATUS, ADDR_IRQ_MASK,
-      ADDR_ACQ_PRN, ADDR_ACQ_FREQ, ADDR_ACQ_START, ADDR_ACQ_RESULT, ADDR_ACQ_PEAK,
-      ADDR_ACQ_SECOND, ADDR_ACQ_NOISE, ADDR_ACQ_CYCLES,
-      ADDR_STAGE0, ADDR_STAGE1, ADDR_STAGE2, ADDR_STAGE_CTRL, ADDR_SEQ_SWAP,
-      ADDR_MEAS_DATA, ADDR_BIST_RESULT: access_bad = 1'b0;
-      default:                          access_bad = !(access_t_window | access_s_window);
-    endcase
-  end
-
   // Register read
   always_comb begin
     register_rdata = 32'd0;
-    case (access_address)
-      ADDR_ID:          register_rdata = {16'hCA0B, 8'(NUM_CHANNELS), 8'h01};
-      ADDR_CTRL:        register_rdata = {27'd0, bist_invert, 1'b0, sample_reset, core_reset, seq_run};
-      ADDR_STATUS:      register_rdata = {16'd0, seq_slot, meas_count, meas_empty, seq_running,
-                                          |bist_result, bist_done, bist_busy, spectrum_valid,
-                                          acq_done, acq_busy};
-      ADDR_ERROR:       register_rdata = {24'd0, error_status};
-      ADDR_IRQ_STATUS:  register_rdata = {28'd0, irq_status};
-      ADDR_IRQ_MASK:    register_rdata = {28'd0, irq_mask};
-      ADDR_ACQ_PRN:     register_rdata = {22'd0, prn_state};
-      ADDR_ACQ_FREQ:    register_rdata = capture_freq;
-      ADDR_ACQ_RESULT:  register_rdata = {captured_visit, 5'd0, captured_slot, 5'd0, peak_index};
-      ADDR_ACQ_PEAK:    register_rdata = peak_magnitude;
-      ADDR_ACQ_SECOND:  register_rdata = second_magnitude;
-      ADDR_ACQ_NOISE:   register_rdata = noise_level;
-      ADDR_ACQ_CYCLES:  register_rdata = search_cycles;
-      ADDR_STAGE0:      register_rdata = stage_word0;
-      ADDR_STAGE1:      register_rdata = stage_word1;
-      ADDR_STAGE2:      register_rdata = stage_word2;
-      ADDR_STAGE_CTRL:  register_rdata = {stage_go, 24'd0, stage_channel, stage_slot};
-      ADDR_SEQ_SWAP:    register_rdata = {16'd0, swap_max, swap_last};
-      ADDR_BIST_RESULT: register_rdata = {22'd0, bist_result};
-      default:          register_rdata = 32'd0;
-    endcase
+    if (read_select.id)          register_rdata |= {16'hCA0B, 8'(NUM_CHANNELS), 8'h01};
+    if (read_select.ctrl)        register_rdata |= {27'd0, bist_invert, 1'b0, sample_reset, core_reset, seq_run};
+    if (read_select.status)      register_rdata |= {16'd0, seq_slot, meas_count, meas_empty, seq_running,
+                                                    |bist_result, bist_done, bist_busy, spectrum_valid,
+                                                    acq_done, acq_busy};
+    if (read_select.error)       register_rdata |= {24'd0, error_status};
+    if (read_select.irq_status)  register_rdata |= {28'd0, irq_status};
+    if (read_select.irq_mask)    register_rdata |= {28'd0, irq_mask};
+    if (read_select.acq_prn)     register_rdata |= {22'd0, prn_state};
+    if (read_select.acq_freq)    register_rdata |= capture_freq;
+    if (read_select.acq_result)  register_rdata |= {captured_visit, 5'd0, captured_slot, 5'd0, peak_index};
+    if (read_select.acq_peak)    register_rdata |= peak_magnitude;
+    if (read_select.acq_second)  register_rdata |= second_magnitude;
+    if (read_select.acq_noise)   register_rdata |= noise_level;
+    if (read_select.acq_cycles)  register_rdata |= search_cycles;
+    if (read_select.stage0)      register_rdata |= stage_word0;
+    if (read_select.stage1)      register_rdata |= stage_word1;
+    if (read_select.stage2)      register_rdata |= stage_word2;
+    if (read_select.stage_ctrl)  register_rdata |= {stage_go, 24'd0, stage_channel, stage_slot};
+    if (read_select.seq_swap)    register_rdata |= {16'd0, swap_max, swap_last};
+    if (read_select.bist_result) register_rdata |= {22'd0, bist_result};
   end
 
   assign register_write = (state == STATE_ISSUE) & access_write & !access_refused & !access_bad

@@ -433,18 +433,45 @@ module slot_sequencer #(
   // --------------------------------------------------------------------------
   // Channel clock enables
   // --------------------------------------------------------------------------
-  logic prefetch_loading;
-  logic samples_in_flight;
+  // A swap clocks a channel only if it, or a channel above it on the dump
+  // chain, holds sums or takes the next context. Sums are marked after any
+  // clocked cycle outside a dump shift, and by reset because they have none,
+  // until a full dump has shifted zeros through the channel.
+  logic                    prefetch_loading;
+  logic                    samples_in_flight;
+  logic                    dump_done;
+  logic [NUM_CHANNELS-1:0] sums_used;
+  logic [NUM_CHANNELS-1:0] swap_needed;
+  logic [NUM_CHANNELS-1:0] swap_chain;
 
   assign prefetch_loading  = (prefetch_state == PF_READ) || (prefetch_state == PF_DRAIN)
                           || (prefetch_state == PF_STEP);
   assign samples_in_flight = stream_valid || mix_valid || accumulate_valid;
+  assign dump_done         = shift_now && (dump_index == 8'(DUMP_WORDS - 1));
+  assign swap_needed       = sums_used | lp_mask | active_mask;
+
+  always_comb begin
+    swap_chain[NUM_CHANNELS-1] = swap_needed[NUM_CHANNELS-1];
+    for (int c = NUM_CHANNELS - 2; c >= 0; c--) begin
+      swap_chain[c] = swap_needed[c] || swap_chain[c + 1];
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      channel_clock_enable[c] = swap_pending
+      channel_clock_enable[c] = (swap_pending && swap_chain[c])
                              || (tracking && active_mask[c] && samples_in_flight)
                              || (prefetch_loading && next_mask[c]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sums_used <= '1;
+    end else if (dump_done) begin
+      sums_used <= '0;
+    end else if (!chain_shift) begin
+      sums_used <= sums_used | channel_clock_enable;
     end
   end
 

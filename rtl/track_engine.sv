@@ -278,6 +278,7 @@ module track_engine #(
 
   meas_fifo u_meas_fifo (
     .clk            (clk),
+    .entry_clk      (loop_clk),
     .rst_n          (rst_n),
     .push           (meas_push),
     .push_entry     (meas_entry),
