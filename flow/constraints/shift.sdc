@@ -30,12 +30,14 @@ source flow/constraints/reset.sdc
 # ----------------------------------------------------------------------------
 # Functional pins
 # ----------------------------------------------------------------------------
-# The tester holds the functional inputs still and does not strobe the
-# functional outputs while it shifts. They get the scan pins' budget, since
-# clk_core reaches their registers through the test clock muxes.
+# The tester applies the functional inputs 10 ns into each shift cycle and
+# holds them to its end, and does not strobe the functional outputs while it
+# shifts. clk_core reaches their registers through the test clock muxes, and
+# the flops' hold check at D does not see scan_en, so the inputs get the
+# scan budget as their earliest change too.
 set functional_inputs  [get_ports {adc_i[*] adc_q[*] spi_mosi spi_cs_n}]
 set functional_outputs [get_ports {fe_gain[*] irq time_mark status spi_miso}]
 set_input_delay  -clock clk_core -max $scan_budget $functional_inputs
-set_input_delay  -clock clk_core -min 0.0          $functional_inputs
+set_input_delay  -clock clk_core -min $scan_budget $functional_inputs
 set_output_delay -clock clk_core -max $scan_budget $functional_outputs
 set_output_delay -clock clk_core -min 0.0          $functional_outputs
