@@ -250,3 +250,64 @@ proc schedule_srams {lead floor buffer_cell} {
       [$inst getName] [mean_arrival [sram_clock_iterms $inst]] $target]
   }
 }
+
+# Liberty's fanout limit of 8 binds the tree too, but the tree builder leaves
+# a few small trees (the sample clock and the BIST clock) on one root buffer.
+# Such a net's loads are halved along the longer side of their box until each
+# part fits, and each part gets a buffer at its centre.
+proc split_loads {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_loads [lrange $sorted $half end] $limit]]
+}
+
+proc split_wide_clock_nets {limit buffer_cell} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set split 1
+  while {$split} {
+    set split 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] <= $limit} {
+        continue
+      }
+      foreach part [split_loads $loads $limit] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $part {
+          set box [[$iterm getInst] getBBox]
+          set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+          set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set count [llength $part]
+        set location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+        insert_buffer -buffer_cell $buffer_cell -load_pins [lmap iterm $part {iterm_pin $iterm}] \
+          -location $location -buffer_name clock_split -net_name clock_split_net
+        [[lindex $part 0] getNet] setSigType CLOCK
+      }
+      utl::info FLW 963 "clock net [$net getName]: [llength $loads] loads split into [llength [split_loads $loads $limit]]"
+      set split 1
+    }
+  }
+  estimate_parasitics -placement
+}

@@ -40,6 +40,11 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 # Pads are never logic, or ABC uses input pads as buffers.
 export DONT_USE_CELLS += sg13g2_IOPad*
 
+# Wire and via RC fitted to the extraction of run 15 (scripts/derive_rc.py),
+# which found the platform's values low on Metal5 capacitance and on via and
+# wire resistance (runs/16_parasitics.rst)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/set_rc.tcl
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------

@@ -30,6 +30,7 @@ report_tree_state $report_dir/4_1_stock_tree.rpt
 # skew under 0.6 ns. A buf_8 stage adds about 0.10 ns
 # at the slow corner.
 set stage_delay 0.10
+split_wide_clock_nets 8 sg13g2_buf_16
 balance_subtrees $stage_delay sg13g2_buf_8
 
 set latest [latest_register_arrival]
@@ -42,6 +43,12 @@ report_tree_state $report_dir/4_2_scheduled_tree.rpt
 # ----------------------------------------------------------------------------
 set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing_helper
+
+# Clock buffers draw the highest current densities in the core, and the tree
+# builder packs them where the acquisition tree branches (run 15's IR hot
+# spot). Two sites of space on each side spread them out.
+set tree_buffers [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" {clkbuf_* clock_delay* clock_split*}]
+set_placement_padding -instances $tree_buffers -left 2 -right 2
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -2,7 +2,9 @@
 # detail_place_post.tcl : timing reports at placement
 # ============================================================================
 
+# The stage reads the platform's wire RC itself, after its own hooks
 set report_dir $::env(REPORTS_DIR)
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 report_worst_slack -max -digits 3 > $report_dir/3_5_timing.rpt
 report_tns -digits 3 >> $report_dir/3_5_timing.rpt

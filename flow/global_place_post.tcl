@@ -2,7 +2,10 @@
 # global_place_post.tcl : scan chains and constraint checks
 # ============================================================================
 
-source [file join [file dirname [info script]] scan_stitch.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir scan_stitch.tcl]
+source [file join $flow_dir clock_gates.tcl]
+source [file join $flow_dir sram_pins.tcl]
 
 estimate_parasitics -placement
 

@@ -45,6 +45,53 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0  -pitch 50.4 -offset 12.6 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.0  -pitch 50.4 -offset 12.6 -extend_to_core_ring
+
+# Run 15's drop was highest in the column between the west and east SRAMs,
+# from the butterfly channel down past T, where the crossbar and the
+# acquisition tree draw most current. That column gets a second set of
+# straps halfway between the regular ones on both top layers: upright
+# TopMetal1 over its whole height, and TopMetal2 from 400 um below the core's
+# centre to its top edge.
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set core      [$block getCoreArea]
+set core_x0   [expr {[$core xMin] / double($dbu)}]
+set core_y0   [expr {[$core yMin] / double($dbu)}]
+set centre_x  [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set centre_y  [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set core_top  [expr {[$core yMax] / double($dbu)}]
+set column_x0 1e9
+set column_x1 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] / double($dbu) < $centre_y} {
+    continue
+  }
+  if {[$box xMax] / double($dbu) < $centre_x} {
+    set column_x0 [expr {min($column_x0, [$box xMax] / double($dbu))}]
+  } elseif {[$box xMin] / double($dbu) > $centre_x} {
+    set column_x1 [expr {max($column_x1, [$box xMin] / double($dbu))}]
+  }
+}
+if {$column_x1 <= $column_x0} {
+  utl::error FLW 912 "no column between the upper SRAMs"
+}
+
+set strap_pitch 50.4
+set first_x [expr {25.2 + ceil(($column_x0 - $core_x0 - 25.2) / $strap_pitch) * $strap_pitch}]
+set count_x [expr {int(floor(($column_x1 - $core_x0 - $first_x) / $strap_pitch)) + 1}]
+set first_y [expr {25.2 + ceil(($centre_y - 400.0 - $core_y0 - 25.2) / $strap_pitch) * $strap_pitch}]
+set count_y [expr {int(floor(($core_top - 30.0 - $core_y0 - $first_y) / $strap_pitch)) + 1}]
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch $strap_pitch -offset $first_x \
+  -number_of_straps $count_x -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.0 -pitch $strap_pitch -offset $first_y \
+  -number_of_straps $count_y -extend_to_core_ring
+utl::info FLW 913 [format "column straps: %d TopMetal1 pairs from x %.1f um, %d TopMetal2 pairs from y %.1f um" \
+  $count_x [expr {$core_x0 + $first_x}] $count_y [expr {$core_y0 + $first_y}]]
+
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
