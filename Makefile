@@ -59,7 +59,24 @@ route: global_route
 	$(ORFS) NUM_CORES=8 route
 	scripts/check_flow_logs $(LOGS)
 
-finish: route
+# Timing ECO on the routed database: repair at both corners on sign-off's
+# parasitics, then incremental routing on 8 threads. It reads the flow's
+# 5_3_fillcell.odb, which stays as the database before the ECO, and its
+# result 5_4_eco.odb takes the place of 5_route.odb, from which finishing
+# starts. The figures before and after are in reports/.../5_4_eco.rpt.
+ECO_ODB   := $(RESULTS)/5_4_eco.odb
+ECO_CORES := 8
+
+.PHONY: eco
+eco: route
+	$(MAKE) --no-print-directory $(ECO_ODB)
+
+$(ECO_ODB): $(RESULTS)/5_3_fillcell.odb $(PROJECT)/flow/eco_route.tcl $(PROJECT)/flow/eco_extract.tcl
+	$(ORFS) NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(ECO_ODB) $(RESULTS)/5_route.odb
+	scripts/check_flow_logs $(LOGS)
+
+finish: eco
 	$(ORFS) NUM_CORES=8 finish
 	scripts/check_flow_logs $(LOGS)
 
@@ -97,7 +114,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/caorle_chip
 OWN_OUT     := $(BUILD)/owncheck
 KIT_LIB     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAMS       := 2P_512x32 1P_512x64 1P_256x32 1P_256x48
-corner_libs  = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$(2).lib \
+corner_libs  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$(2).lib \
                $(foreach sram,$(SRAMS),$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_$(sram)_c2_bm_bist_$(3).lib)
 SKEW         = SKEW_ODB=$(RESULTS)/6_final.odb SKEW_CORNER=$(1) SKEW_LIBS="$(call corner_libs,$(1),$(2),$(3))" \
                SKEW_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef SKEW_REPORT=$(OWN_OUT)/skew_$(1).rpt \
@@ -123,11 +140,13 @@ scan_final:
 xcheck_final:
 	tests/xcheck/run_xcheck.sh $(RESULTS)/6_final.v
 
-# Core clock skew at each corner, on the parasitics that sign-off extracted
+# Core clock skew between timed sink pairs at each corner, on the parasitics
+# that sign-off extracted and the flow's cell Liberty, which sign-off times
+# with. The limit is judged at the slow corner.
 skew:
 	mkdir -p $(OWN_OUT)
 	status=0; \
-	$(call SKEW,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C) || status=1; \
+	SKEW_JUDGED=1 $(call SKEW,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C) || status=1; \
 	$(call SKEW,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C) || status=1; \
 	$(call SKEW,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C) || status=1; \
 	exit $$status
@@ -145,6 +164,25 @@ ir_maps:
 	BOXES_ODB=$(RESULTS)/6_final.odb BOXES_OUT=$(OWN_OUT)/6_final.boxes \
 	  openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
 	$(PYTHON) scripts/ir_maps.py --ir $(SIGNOFF_OUT) --boxes $(OWN_OUT)/6_final.boxes --out $(OWN_OUT)/ir
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Views for chip integration from the final database and sign-off's
+# parasitics, without running the flow again, each read back once. The cell
+# Liberty is the flow's, which sign-off times with; the kit's newer copy
+# gives the slow corner 0.125 ns less setup slack.
+HANDOFF_OUT      := $(BUILD)/handoff
+HANDOFF_SPEF_DIR := $(SIGNOFF_OUT)/parasitics
+handoff_libs      = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$(2).lib \
+                    $(foreach sram,$(SRAMS),$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_$(sram)_c2_bm_bist_$(3).lib)
+
+.PHONY: handoff
+handoff:
+	scripts/handoff --results $(RESULTS) --spef $(HANDOFF_SPEF_DIR) --out $(HANDOFF_OUT) --config $(SIGNOFF_CONFIG) \
+	  --corner slow_1p08V_125C "$(call handoff_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)" \
+	  --corner fast_1p32V_m40C "$(call handoff_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)" \
+	  --extra-corner typ_1p20V_25C "$(call handoff_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)"
 
 # ----------------------------------------------------------------------------
 # Excerpts for the run records
