@@ -311,3 +311,42 @@ proc split_wide_clock_nets {limit buffer_cell} {
   }
   estimate_parasitics -placement
 }
+
+# The tree builder makes every stage a buf_16. A leaf drives at most eight
+# register clock pins within a few tens of microns, which a buf_4 does within
+# the slew limit for a fraction of the buf_16's own switching power, and the
+# leaves of the ungated tree switch every cycle in idle (run 15: 346 leaves,
+# 7.5 mW). Leaves that drive an SRAM keep their size.
+proc resize_leaf_buffers {cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 964 "cell $cell not found"
+  }
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_tree_buffer $inst] || [$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      set load [[$iterm getInst] getMaster]
+      if {[$load isBlock] || ![$load isSequential] || [drives_clock [$iterm getInst]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf && [[$inst getMaster] getName] ne $cell} {
+      $inst swapMaster $master
+      incr resized
+    }
+  }
+  utl::info FLW 965 "$resized leaf buffers resized to $cell"
+  estimate_parasitics -placement
+}

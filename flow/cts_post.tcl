@@ -31,6 +31,7 @@ report_tree_state $report_dir/4_1_stock_tree.rpt
 # at the slow corner.
 set stage_delay 0.10
 split_wide_clock_nets 8 sg13g2_buf_16
+resize_leaf_buffers sg13g2_buf_4
 balance_subtrees $stage_delay sg13g2_buf_8
 
 set latest [latest_register_arrival]
