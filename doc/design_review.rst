@@ -161,3 +161,39 @@ severity, the fix now in the specification and the test or run that covers it.
      - A push into a full FIFO drops the new entry whole, sets a sticky
        overflow bit and does not stall.
      - test=tracking, no reads for two slots, overflow and swaps checked
+   * - R3-1
+     - Idle after the idle gating that moves the measurement FIFO entries
+       behind the loop processor's gate and clocks channels only on the used
+       dump chain. Run 15's idle window is credited with everything that
+       change can remove: the entries (5.20 mW), the 113 ungated tree cells
+       that fed them alone (2.07 mW), all 180 ungated tree cells that fed them
+       beside other sinks (4.65 mW), and all channel logic and gated tree
+       (0.26 mW). At least 15.36 mW of the 27.54 mW remains. The tree cells
+       run alike in both windows, so the workload falls to at most 83.34 mW,
+       and the ratio stays at 18.4% or more against 15%. The 426 ungated tree
+       cells that feed no entry draw 8.43 mW (10.1% of that workload) by
+       themselves, and 187 of them are delay buffers (2.30 mW) that pad the
+       ungated sub-tree up to the gated sub-trees' insertion.
+     - Serious
+     - Open. Idle must lose at least 2.9 mW more. The ungated sub-tree has to
+       run without delay padding (its registers clocked early, with hold cells
+       on their paths), and registers that hold through idle in the register
+       file, sequencer and memory wrappers have to move behind an enable or a
+       gate.
+     - ``make idle_ratio`` on the next routed run, test=idle and test=workload
+       windows, with the clock tree classes
+   * - R3-2
+     - The nine unit clock gates are fixed side by side at the register centre
+       so that no ungated trunk runs toward them. In run 15, where the placer
+       set each gate beside its registers (the acquisition gate at
+       y = 1,807 um, the channel gates at 646 to 1,168 um), a single ungated
+       tree buffer fed gates alone, drawing 0.030 mW in idle. Every other
+       trunk toward a gate also fed ungated registers and stays. The fixed
+       placement can therefore save at most 0.030 mW, 0.2% of the 13.5 mW idle
+       limit.
+     - Minor
+     - Open. The fixed placement is removed, or kept for a reason that is
+       stated, and the clock tree section no longer credits it with idle
+       power.
+     - Clock tree classes of the next routed run: cells above the gates that
+       feed gates alone, and ``make skew`` at the slow corner
