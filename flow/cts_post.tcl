@@ -27,8 +27,9 @@ report_tree_state $report_dir/4_1_stock_tree.rpt
 # register, and each SRAM is clocked 0.25 ns ahead of its input registers,
 # never more than 0.40 ns ahead of the latest register. Repair and routing
 # moved the arrivals by about 0.1 ns more (runs 9 and 15), which leaves the
-# skew under 0.6 ns. A buf_8 stage adds about 0.10 ns
-# at the slow corner.
+# skew under 0.6 ns. A buf_8 stage adds about 0.10 ns at the slow corner.
+# Leaves are made buf_4 first: a buf_16 switches four times the energy, and
+# the leaves of the ungated tree run every cycle in idle.
 set stage_delay 0.10
 split_wide_clock_nets 8 sg13g2_buf_16
 resize_leaf_buffers sg13g2_buf_4
