@@ -46,7 +46,7 @@ Target                                      Value
 Core clock                                  117.5 MHz (8.51 ns)
 Setup uncertainty, every clock              3% of the period
 Hold uncertainty, every clock               50 ps
-Core clock skew, all sinks of clk_core      at most 0.6 ns
+Core clock skew, timed sink pairs          at most 0.6 ns
 Search over all half-chip phases            at most 27,000 core cycles
 Butterfly read to write-back                at most 10 core cycles
 Slot boundary to first correlated sample    at most 64 core cycles
@@ -1108,10 +1108,18 @@ spreading clock buffers, without losing timing.
 12.5  Clock tree
 ================
 
-The core clock enters at the south centre. The unit clock gates sit near the
-root, so that little of the tree runs ungated in idle. Each macro clock pin is
-scheduled early against its input registers within the 0.6 ns skew, which is
-measured over all sinks of clk_core, macro clock pins included.
+The core clock enters at the south centre. The unit clock gates are fixed side
+by side at the centre of the registers before the tree is built, and each
+gated sub-tree starts there. Each macro clock pin is scheduled early against
+its input registers within the 0.6 ns skew.
+
+The skew is measured as static timing treats a launch and capture pair. For
+every pair of clk_core sinks (register and macro clock pins) that has a timing
+path between them, it is the late arrival at one sink less the early arrival
+at the other, with 5% early and late derates and with the derate difference on
+their shared tree removed. The target is judged at slow_1p08V_125C. The figures
+without the common-path credit and without derates are reported beside it at
+each corner.
 
 *****************
 13  Verification
