@@ -130,7 +130,7 @@ signoff: gds
 	test $$failed -eq 0
 
 signoff_run:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(RESULTS) --record --out $(SIGNOFF_OUT)
 
 # Scan shift through every chain, and the four-state reset check, on the
 # final database and netlist
@@ -151,12 +151,17 @@ skew:
 	$(call SKEW,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C) || status=1; \
 	exit $$status
 
-# Idle standard-cell power against the virus workload's
+# Idle standard-cell power against the virus workload's, with the clock
+# tree above and below the unit gates apart
 idle_ratio:
-	signoff run $(SIGNOFF_CONFIG) --only power --out $(BUILD)/signoff-workload
-	signoff run $(SIGNOFF_CONFIG) --only power -D power_run=test=idle \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(RESULTS) --only power --out $(BUILD)/signoff-workload
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(RESULTS) --only power -D power_run=test=idle \
 	  -D power_from=idle_start_ns -D power_to=idle_end_ns --out $(BUILD)/signoff-idle
-	$(PYTHON) scripts/idle_ratio.py --idle $(BUILD)/signoff-idle --workload $(BUILD)/signoff-workload
+	mkdir -p $(OWN_OUT)
+	CLASSES_ODB=$(RESULTS)/6_final.odb CLASSES_OUT=$(OWN_OUT)/clock_classes.tsv \
+	  openroad -no_init -no_splash -exit scripts/clock_classes.tcl
+	$(PYTHON) scripts/idle_ratio.py --idle $(BUILD)/signoff-idle --workload $(BUILD)/signoff-workload \
+	  --classes $(OWN_OUT)/clock_classes.tsv
 
 # Static drop maps at 1.25 times the virus power
 ir_maps:
