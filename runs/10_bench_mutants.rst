@@ -60,3 +60,138 @@ Mutant   Place                                            Why it survives
 Mutant 28 points at an enable term that serves no function, and mutant 103 at
 a full flag that only a stopped core clock would exercise. Both are listed as
 weaknesses of the tests. The bench's runs took 22.6 s of simulation together.
+
+3. Tests for the survivors
+--------------------------
+
+Each survivor above was then worked through from the specification and the
+interface specification. Five now have a test that fails on the mutant, and
+four can change no port, for the reasons given below. The new acquisition case
+is written by ``tests/cases/generate_cases.py`` from the reference model and
+committed with it. The tests are the following:
+
+- ``test=acquisition`` runs a third case (``acq_case2``, PRN 1 at -2,820 Hz,
+  amplitude 6.7, noise 0.3) near full scale, where a one-LSB error in the odd
+  sines of the inverse twiddles moves the peak magnitude. Its peak index, peak,
+  second peak and noise word are compared with the model bit for bit, like
+  the other cases, and the acquisition unit test compares every stage of it.
+- The strong case 2 runs just before the weaker case 1, with no reset between
+  them, so any listed point of case 2 left in the peak search shows in case
+  1's second peak.
+- After the BIST search, the capture slot has 12 spare samples, and clk_core
+  is held low for 16 sample periods in the middle of a capture. The sample
+  FIFO keeps its oldest 8 words and drops the rest, so the capture ends inside
+  its slot, with no ``capture_aborted``.
+- ``test=resets`` sets IRQ_STATUS.error with its mask, holds a sample soft
+  reset and clears it with a write whose last SPI edge lands 2 ns after an
+  adc_clk edge. The sample domain leaves reset on the second adc_clk edge, and
+  irq passes its two-stage synchroniser and output register, so the pin must
+  rise on the fifth edge.
+- ``test=resets`` then runs slot 1 at 65,792 samples (0x10100). For 1,024
+  samples into it, fe_gain must hold slot 1's gain and STATUS.seq_slot must
+  read 1. A sample soft reset then ends the slot.
+
+Each new check was seen to fail once, on the mutant that it answers. The
+mutants were run from run 15's mutated netlist with the new bench (build in
+the task's own cache folder, ``+signoff_mutant=N``), and the lines below are
+the bench's own.
+
+=======  ==================  =========================================================================
+Mutant   Run                 First failed check
+=======  ==================  =========================================================================
+12       test=resets,seed=1  ``fe_gain changed from 8 to 5 at sample 38340, off a slot boundary``,
+                             then ``STATUS.seq_slot in the slot of 65,792 samples: read 0xa040``
+14       test=acquisition    ``ACQ_PEAK, case 2: read 0x1b12a, expected 0x1b3c5``
+24       test=resets,seed=1  ``irq rose on adc_clk edge 4 after the sample soft reset was cleared``
+103      test=acquisition    ``ERROR after capture with clk_core held for 16 samples: read 0x8``
+111      test=acquisition    ``ACQ_SECOND, case 1: read 0x442, expected 0xfa``
+=======  ==================  =========================================================================
+
+The peak magnitude that mutant 14 gives, 0x1b12a (110,890), is what the model
+gives with the odd inverse sines cleared in their LSB. The same error, made by
+hand in a private copy of ``twiddle_fold.sv``, fails the acquisition unit test
+on case 2 with ``inverse FFT  MISMATCH at 14 points, first 17``. The second
+peak that mutant 111 gives, 0x442 (1,090), is the third largest even-index
+magnitude of case 2, the list entry that the mutant leaves valid.
+
+The four survivors below change no port, and no test is written for them.
+
+=======  =============================================================================================
+Mutant   Reason
+=======  =============================================================================================
+28       The BIST hold resets the loop processor for the whole run, and the datapath reset already
+         opens its clock gate (specification 4.4). The loop processor owns no SRAM wrapper, so the
+         BIST request in its enable only repeats an enable that is on.
+106      The bit is the valid flag of the sixth entry of the odd-index list. The peak's
+         neighbourhood holds at most three points of one parity, so the second peak always lies in
+         the first four entries of its list, and the peak in the first. The sixth entry never
+         decides a result, whatever it holds.
+108      The read deadline counter only matters for a fetch that takes more than 80 cycles
+         (136 for a data frame). The longest fetch is an S read behind a swap reservation, a
+         prefetch and three loop processor accesses, 65 cycles at N = 10 (specification 9). Slower
+         SPI clocks only add time, and faster ones make the next frame event overtake the fetch
+         before the counter reaches zero. No port can therefore make a late word.
+109      BIST tests port A of F3 in group 1 as it should. In group 2 the stuck select makes port A
+         repeat each access that port B makes, to the same word with the same data, and in group 3
+         it writes words of F3, which that group does not compare. F holds no state that outlives
+         a BIST run (specification 4.5), and every job writes F before it reads it.
+=======  =============================================================================================
+
+4. Third draw
+-------------
+
+The draw was repeated on the RTL with the registered access decode and the
+idle gating (``signoff run signoff/caorle_chip.toml --only mutants``), once
+with the tests of section 3 and once more after the tracking case below.
+Because that RTL changed the text of several expressions, the draw differs
+from the second one at mutants 17, 107, 108 (now ``reg_file.sv:273``) and 110,
+and run 15's mutant 111 is no longer drawn. The caught counts are listed
+below::
+
+    PASS  mutants      2 of 2 items passed, 674 s
+    PASS  mutants      2 of 2 items passed, 767 s
+
+=========  ===========  ======================  =======================
+Draw       Second draw  Third, new tests        Third, tracking case
+=========  ===========  ======================  =======================
+All        26 of 30     28 of 30                29 of 30
+Control    15 of 20     15 of 20                15 of 20
+=========  ===========  ======================  =======================
+
+Mutants 12, 14, 24 and 103 were caught by the runs named in section 3. Mutant
+17 (the second code generator of channel 4, load stuck at 1) was caught in run
+15 by the tracking run and survived the first repeat. The tracking case
+enabled channel 4 in slot 6 alone, and with the new gating the measurements of
+that slot no longer depend on the mutated generator (the cause was not traced
+further in the RTL). The tracking case now also runs channel 4 in slot 7 (PRN
+9), so a slot change hands channel 4 from one of its generators to the other.
+Mutant 17 then fails 7 measurements of slots 6 and 7, the first
+``measurement 0 of slot 6 channel 4: read 0xc980eb09f65b69f8, expected
+0xc8800106f6603950``, and the second repeat catches it in the tracking run.
+
+The survivors left are 28, 106, 108 and 109 (section 3), and 107 and 110.
+Mutant 107 holds the BIST clock enable on and was proved equivalent in the
+earlier draws. Mutant 110 keeps every channel clocked through a swap, as before
+the idle gating. Both change only power, which the idle run measures and no
+bench check reads.
+
+5. Bench time
+-------------
+
+The new checks lengthen the acquisition run by two captures and searches and
+the resets runs by about 0.3 ms each. The simulated time of each run, before
+(run 15) and after, is listed below.
+
+====================  ==========  ==========
+Run                   Before      After
+====================  ==========  ==========
+test=acquisition      11.08 ms    15.96 ms
+test=resets,seed=1    4.49 ms     4.82 ms
+test=resets,seed=2    5.07 ms     5.39 ms
+test=tracking         15.97 ms    16.00 ms
+other six runs        20.61 ms    20.61 ms
+Total                 57.22 ms    62.78 ms
+====================  ==========  ==========
+
+The ten runs took 32.1 s of wall time together under sign-off, with the machine
+shared (run 15: 35.3 s). The acquisition run's watchdog is now 20 ms.

@@ -15,6 +15,7 @@ module caorle_tb;
   localparam int  CONTEXT_WORDS    = 2 + 3 * CHANNELS;
 
   real core_period_ns = 8.51;
+  bit  core_clock_held = 1'b0;      // holds clk_core low from its next falling edge
 
   // rst_n and spi_cs_n start at the other level, so that the first chip reset
   // makes edges: a simulated asynchronous reset that is low from time zero
@@ -60,7 +61,11 @@ module caorle_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period_ns / 2.0);
+      if (clk_core || !core_clock_held)
+        clk_core = ~clk_core;
+    end
   end
 
   // The sample clock starts at an odd phase, so its edges walk through every core cycle.
@@ -117,7 +122,7 @@ module caorle_tb;
     string name;
     if ($value$plusargs("test=%s", name))
       watchdog_us = (name == "tracking") ? 20000.0 : (name == "workload") ? 16000.0 :
-                    (name == "acquisition") ? 12000.0 : 6000.0;
+                    (name == "acquisition") ? 20000.0 : 6000.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: run still going after %0.0f us", watchdog_us));

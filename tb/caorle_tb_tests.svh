@@ -271,10 +271,10 @@
   bit verbose = 1'b0;
 
   // Slots of 256 samples, with one slot long enough for a capture
-  function automatic void build_capture_schedule(input logic [9:0] mask);
+  function automatic void build_capture_schedule(input logic [9:0] mask, input int capture_length = 8192);
     int         lengths [8] = '{256, 256, 256, 256, 256, 256, 256, 256};
     logic [9:0] masks   [8];
-    lengths[CAPTURE_SLOT] = 8192;
+    lengths[CAPTURE_SLOT] = capture_length;
     foreach (masks[slot])
       masks[slot] = mask;
     build_schedule(lengths, masks);
@@ -358,6 +358,48 @@
     end
   endtask
 
+  // clk_core is held low for 16 sample periods in the middle of a capture. The
+  // sample FIFO keeps its oldest eight words and drops the writes into it while
+  // full, so the capture loses eight samples, nine if a word was still on its way
+  // to the core, and ends inside the 12 spare samples of its slot. A FIFO that
+  // took the sixteen writes would lose all of them and abort the capture.
+  task automatic capture_with_core_stop();
+    logic [31:0] value;
+    longint      capture_first;
+    realtime     limit;
+
+    while (predict_slot != (CAPTURE_SLOT + 1) % 8)
+      @(boundary_event);
+    capture_first = next_start_of(CAPTURE_SLOT, 0);
+    play_length   = 8184;
+    play_period   = epoch_length();
+    play_start    = capture_first;
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    reg_write(ADDR_ACQ_START, {1'b1, 28'd0, 3'(CAPTURE_SLOT)});
+
+    spi_lock.get();
+    wait_sample_index(capture_first + 4000);
+    @(negedge adc_clk);
+    core_clock_held = 1'b1;
+    @(negedge clk_core);
+    wait_samples(16);
+    core_clock_held = 1'b0;
+    spi_lock.put();
+
+    limit = $realtime + 3_000_000.0;
+    do begin
+      #(3000.0);
+      read_status(value);
+    end while (value[ST_ACQ_BUSY] && $realtime < limit);
+    expect_errors(32'h0, "capture with clk_core held for 16 samples");
+    check(value[ST_ACQ_BUSY] === 1'b0 && value[ST_ACQ_DONE] === 1'b1,
+          $sformatf("STATUS 0x%0h after a capture with clk_core held for 16 samples", value));
+    check(sample_index > capture_first + 8183 + 8,
+          "search ended before the capture could take the samples after the held clock");
+    expect_register(ADDR_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS.acq_done after the capture with clk_core held");
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+  endtask
+
   task automatic test_acquisition();
     logic [31:0] twiddles [256];
     logic [31:0] expected [0:5];
@@ -423,7 +465,18 @@
       compare_search(expected, visit, "case 0");
     expect_errors(32'h0, "case 0");
 
-    // Second case: new PRN, spectrum from the PRN write
+    // Case 2 is strong and case 1 weaker. Every listed point of case 2 must be
+    // gone from the peak search when case 1 runs.
+    load_acq_case("acq_case2", expected, have_case);
+    reg_write(ADDR_ACQ_FREQ, expected[1]);
+    reg_write(ADDR_ACQ_PRN, expected[0]);
+    poll_status(ST_ACQ_BUSY, 1'b0, 400.0, "code spectrum pass of case 2");
+    run_search(1'b0, "case 2", visit);
+    if (have_case)
+      compare_search(expected, visit, "case 2");
+    expect_errors(32'h0, "case 2");
+
+    // Case 1: new PRN, spectrum from the PRN write
     load_acq_case("acq_case1", expected, have_case);
     reg_write(ADDR_ACQ_FREQ, expected[1]);
     reg_write(ADDR_ACQ_PRN, expected[0]);
@@ -440,6 +493,7 @@
     bist_run(CTRL_BIST_START, "BIST between searches");
     expect_register(ADDR_STATUS, 32'h4, 32'h0, "STATUS.spectrum_valid after BIST");
     load_twiddles(twiddles);
+    build_capture_schedule(10'd0, 8184 + 12);
     load_schedule(1'b0);
     start_sequencer();
     wait_first_slot("search after BIST");
@@ -447,6 +501,7 @@
     if (have_case)
       compare_search(expected, visit, "case 1 after BIST");
     expect_errors(32'h0, "case 1 after BIST");
+    capture_with_core_stop();
 
     // A capture that meets the next slot's first sample is aborted
     reg_read(ADDR_ACQ_RESULT, value);
@@ -791,6 +846,82 @@
     expect_errors(32'h1 << ERR_SOFT_RESET, $sformatf("access kind %0d during %s", kind % 7, what));
   endtask
 
+  // irq after a sample soft reset. The core releases the reset before the next
+  // adc_clk edge. The sample domain leaves reset on the second edge through its
+  // synchroniser, and irq then passes a two-stage synchroniser and its output
+  // register, so the pin rises on the fifth edge.
+  task automatic sample_reset_irq_release();
+    logic [31:0] value;
+    realtime     release_edge;
+    int          first_high;
+
+    read_status(value);
+    if (value[ST_SEQ_RUNNING] !== 1'b0)
+      stop_sequencer();
+    reg_write(ADDR_IRQ_MASK, 32'h8);
+    reg_write(10'h3FF, 32'h0);
+    wait_samples(4);
+    check(irq === 1'b1, "irq low with IRQ_STATUS.error set and enabled");
+
+    expect_sample_reset();
+    reg_write(ADDR_CTRL, CTRL_SAMPLE_RESET);
+    wait_samples(2);
+    check(irq === 1'b0, "irq high during a sample soft reset");
+    @(posedge adc_clk);
+    release_edge = $realtime + 30.0 * SAMPLE_PERIOD_NS + 2.0;
+    first_high   = 0;
+    fork
+      timed_write(ADDR_CTRL, 32'h0, release_edge);
+      begin
+        wait_until_time(release_edge);
+        for (int edge_number = 1; edge_number <= 8; edge_number++) begin
+          @(posedge adc_clk);
+          @(negedge adc_clk);
+          if (irq === 1'b1 && first_high == 0)
+            first_high = edge_number;
+        end
+      end
+    join
+    check(first_high == 5,
+          $sformatf("irq rose on adc_clk edge %0d after the sample soft reset was cleared, not on edge 5", first_high));
+
+    poll_status(ST_SEQ_RUNNING, 1'b0, 200.0, "sample reset with irq pending");
+    reg_write(ADDR_ERROR, 32'h1 << ERR_BAD_ADDRESS);
+    reg_write(ADDR_IRQ_STATUS, 32'h8);
+    wait_samples(4);
+    check(irq === 1'b0, "irq high after IRQ_STATUS.error was cleared");
+    reg_write(ADDR_IRQ_MASK, MASK_PATTERN);
+    gain_free = 1'b0;
+  endtask
+
+  // Slot 1 of 65,792 samples (0x10100), whose length has bit 16 set. No
+  // boundary may come for 1,024 samples into it, and a sample soft reset then
+  // ends it.
+  task automatic long_slot(input int lengths [8], input logic [9:0] masks [8]);
+    lengths[1] = 32'h10100;
+    build_schedule(lengths, masks);
+    load_schedule(1'b1);
+    reset_chains();
+    start_sequencer();
+    wait_first_slot("long slot");
+    while (predict_slot != 1)
+      @(boundary_event);
+    wait_samples(1024);
+    check(fe_gain === slot_gain[1] && last_gain_change == slot_start[1],
+          $sformatf("fe_gain %0d, last changed at sample %0d, 1,024 samples into the slot of 65,792 samples from %0d",
+                    fe_gain, last_gain_change, slot_start[1]));
+    expect_register(ADDR_STATUS, 32'hE040, 32'h2040, "STATUS.seq_slot in the slot of 65,792 samples");
+    drain_measurements();
+
+    expect_sample_reset();
+    reg_write(ADDR_CTRL, CTRL_SAMPLE_RESET);
+    reg_write(ADDR_CTRL, 32'h0);
+    poll_status(ST_SEQ_RUNNING, 1'b0, 200.0, "sample reset in the slot of 65,792 samples");
+    wait_samples(6);
+    gain_free = 1'b0;
+    check(time_mark === 1'b0, "time_mark high after the long slot's sample reset");
+  endtask
+
   task automatic test_resets();
     int          lengths [8] = '{256, 256, 256, 256, 256, 256, 256, 256};
     logic [9:0]  masks   [8] = '{default: 10'd0};
@@ -948,6 +1079,9 @@
       start_sequencer();
       check_no_stale_samples(what);
     end
+
+    sample_reset_irq_release();
+    long_slot(lengths, masks);
     expect_errors(32'h0, "resets");
   endtask
 

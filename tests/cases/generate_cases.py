@@ -46,9 +46,12 @@ def make_twiddle(out):
 # Acquisition cases
 # ----------------------------------------------------------------------------
 # name, searched PRN, beacons (PRN, Hz, delay, amplitude), noise, seed, dumps
+# Case 2 is near full scale. Its peak moves when the odd inverse twiddle sines
+# are off by an LSB, and the bench runs it just before the weaker case 1.
 ACQ_CASES = [
     ("acq_case0", 1, [(1, 1500.0, 1200, 3.0)], 1.0, 101, True),
     ("acq_case1", 7, [(7, -3250.0, 5000, 2.0), (2, 2200.0, 300, 2.5)], 1.5, 102, False),
+    ("acq_case2", 1, [(1, -2820.0, 581, 6.7)], 0.3, 118, False),
 ]
 
 
@@ -101,6 +104,7 @@ MULTIPATH_FIRST_VISIT = 2
 
 # slot: list of (channel or None, PRN, Hz, delay, amplitude, multipath, context Hz error, chip offset)
 # multipath = (delay in samples, relative gain), present from MULTIPATH_FIRST_VISIT on
+# Channel 4 runs in slots 6 and 7, so both of its code generators are compared.
 TRACK_BEACONS = {
     0: [(0, 1, 1200.0, 200, 2.5, None, 0.0, 0.0),
         (1, 2, -2100.0, 640, 2.5, None, 0.0, 0.25)],
@@ -109,6 +113,7 @@ TRACK_BEACONS = {
     5: [(0, 5, 800.0, 400, 2.5, None, 0.0, 0.0)],
     6: [(4, 6, 1500.0, 300, 2.5, None, 0.0, 0.0),
         (5, 8, -900.0, 820, 2.5, None, 0.0, 0.125)],
+    7: [(4, 9, -1700.0, 560, 2.5, None, 0.0, 0.0)],
 }
 
 

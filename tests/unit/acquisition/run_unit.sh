@@ -4,7 +4,7 @@
 # ============================================================================
 set -e
 cd "$(dirname "$0")/../../.."
-out=build/acq/unit
+out=${BUILD:-build}/acq/unit
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $out
 
@@ -20,7 +20,7 @@ verilator --binary --timing -j 2 --timescale 1ns/1ps +define+FUNCTIONAL -Wno-fat
   tests/unit/acquisition/acq_unit_tb.sv --top-module acq_unit_tb --Mdir $out/obj -o acq_unit > $out/build.log
 
 status=0
-for case in acq_case0 acq_case1; do
+for case in acq_case0 acq_case1 acq_case2; do
   $out/obj/acq_unit +case=$case +out=$out | tee $out/$case.log | grep -v '^-'
   grep -q 'UNIT PASS' $out/$case.log || status=1
   python3 tests/unit/acquisition/check_stages.py $case $out || status=1

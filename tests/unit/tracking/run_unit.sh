@@ -3,7 +3,7 @@
 # run_unit.sh : lint, build and run the tracking unit tests
 # ============================================================================
 cd "$(dirname "$0")/../../.."
-out=build/track/unit
+out=${BUILD:-build}/track/unit
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 rtl="rtl/caorle_pkg.sv rtl/gold_code.sv rtl/sram_1p_256x32.sv rtl/sram_1p_256x48.sv
      rtl/track_channel.sv rtl/meas_fifo.sv rtl/loop_divider.sv rtl/loop_processor.sv
