@@ -46,7 +46,7 @@ Target                                      Value
 Core clock                                  117.5 MHz (8.51 ns)
 Setup uncertainty, every clock              3% of the period
 Hold uncertainty, every clock               50 ps
-Core clock skew, timed sink pairs          at most 0.6 ns
+Core clock skew, timed sink pairs           at most 0.6 ns
 Search over all half-chip phases            at most 27,000 core cycles
 Butterfly read to write-back                at most 10 core cycles
 Slot boundary to first correlated sample    at most 64 core cycles
@@ -1093,17 +1093,37 @@ carries the twiddle and code spectrum paths.
 12.4  Power grid
 ================
 
-Signals route on Metal1 to Metal5. The grid uses Metal1 follow-pin rails,
-TopMetal1 vertical straps, TopMetal2 horizontal straps and a core ring on both,
-fed only from the six core supply pairs. Metal5 straps run over the SRAMs only,
-where they cross the macros' vertical Metal4 pins (VDD!, VDDARRAY! and VSS!).
-Metal1 and Metal5 are both horizontal, and the cell rails reach the grid only at
-TopMetal1 crossings, through Via1 to Via4 at 20 ohm a cut and TopVia1 at 4 ohm.
-The TopMetal1 pitch and width, with via arrays at each crossing, is therefore
-the lever for IR drop in the butterfly channel, where the virus draws most
-current beside macros that block Metal1 to Metal4. Metal5 in the channel is
-left to the crossbar. Hot spots are cleared with added straps and vias and by
-spreading clock buffers, without losing timing.
+Signals route on Metal1 to Metal5, and the grid uses the layers listed below.
+It is fed only from the six core supply pairs, through a core ring on both top
+metals that joins the pads' supply bus.
+
+=========  ==========  ===========  =============  ===================================
+Layer      Direction   Width (um)   Pitch (um)     Use
+=========  ==========  ===========  =============  ===================================
+Metal1     horizontal  0.44         row (3.78)     follow-pin rails of every row
+Metal5     horizontal  2.0          10.0           over the SRAMs only, across their
+                                                   Metal4 pins VDD!, VDDARRAY!, VSS!
+TopMetal1  vertical    4.0          50.4 per pair  core straps, VDD and VSS 25.2 apart
+TopMetal2  horizontal  4.0          50.4 per pair  core straps, VDD and VSS 25.2 apart
+Ring       both tops   5.0          2.0 space      core ring, joined to the pad bus
+=========  ==========  ===========  =============  ===================================
+
+Metal1 and Metal5 are both horizontal, so the cell rails reach the grid only at
+TopMetal1 crossings, through a stacked via array (Via1 to Via4 at 20 ohm a cut,
+TopVia1 at 4 ohm) at every rail and strap crossing. TopMetal1 and TopMetal2 are
+joined by TopVia2 arrays at each crossing, and Metal5 over the SRAMs reaches
+TopMetal1 the same way. Metal5 outside the SRAMs is left to signal routing.
+
+The virus draws most current in the column between the west and east SRAMs,
+from the butterfly channel down past T, where the crossbar and the acquisition
+clock tree sit beside macros that block Metal1 to Metal4. Run 15 measured its
+worst drop there (9.7 mV at 1.25 times the virus power, at an acquisition
+clock buffer). That column therefore carries a second set of straps halfway
+between the regular ones: 16 TopMetal1 pairs over the column's width (x from
+1,069 um) and 29 TopMetal2 pairs from 400 um below the core's centre to its
+top edge (y from 1,071 um), which halves the rail length to a strap there. The
+clock tree buffers are also placed with two free sites on each side, so that
+the tree's high-current cells do not stack in one row.
 
 12.5  Clock tree
 ================
