@@ -166,3 +166,13 @@ flow's own constraints, and their records give the functional mode alone.
      - n/a
      - as run 15
      - ``16_parasitics.rst``
+   * - 17
+     - run 15, ECO stage on the routed database (4 threads)
+     - ECO, detailed route clean, not signed off
+     - -0.050 (u_mbist.result[1], flow SDC)
+     - not read
+     - +0.057 slow, +0.011 fast
+     - n/a
+     - 0 router, deck not run
+     - not read
+     - ``17_eco_stage.rst``
