@@ -18,22 +18,31 @@ def log(text):
 # ----------------------------------------------------------------------------
 # Fill patterns
 # ----------------------------------------------------------------------------
-# Each pattern is (layer, datatype, shape width, shape height, pitch x,
-# pitch y, space to drawn shapes). The shape sits in the middle of its pitch
-# box. Activ and GatPoly share one tile: the poly square covers the Activ
-# square by 0.3 um on every side, above the 0.18 um end cap of GFil.j.
+# Every shape sits in the middle of its pitch box. Activ and GatPoly share
+# one tile: the poly square covers the Activ square by 0.3 um on every side,
+# above the 0.18 um end cap of GFil.j.
 FRONT_PITCH = 4.8
 FRONT_PATTERN = [((1, 22), 3.4), ((5, 22), 4.0)]
 FRONT_KEEPOUT = 1.5
 
-METAL_PATTERNS = {
-    (8, 0):   [(3.0, 3.0, 3.8, 3.8, 0.6), (1.0, 1.0, 1.6, 1.6, 0.6)],
-    (10, 0):  [(3.0, 3.0, 3.8, 3.8, 0.6), (1.0, 1.0, 1.6, 1.6, 0.6)],
-    (30, 0):  [(3.0, 3.0, 3.8, 3.8, 0.6), (1.0, 1.0, 1.6, 1.6, 0.6)],
-    (50, 0):  [(3.0, 3.0, 3.8, 3.8, 0.6), (1.0, 1.0, 1.6, 1.6, 0.6)],
-    (67, 0):  [(3.0, 3.0, 3.8, 3.8, 0.6), (1.0, 1.0, 1.6, 1.6, 0.6)],
-    (126, 0): [(6.0, 6.0, 9.5, 9.5, 3.5)],
-    (134, 0): [(6.0, 6.0, 9.5, 9.5, 3.5)],
+# Metal fill runs in passes on what the previous pass left: squares on a
+# fixed grid for open areas, then strips up to 5 um long in the routing
+# direction and small squares, each placed with its own offset per free
+# polygon so that they drop into the gaps between routes. Shape sizes are
+# (across, along) the routing direction, with 0.46 um to drawn metal and
+# between fill shapes (MFil.b and MFil.c ask for 0.42 um). Metal2 gets the
+# tighter open grid because its routing alone leaves it below the 35 %
+# global minimum of M2.j.
+METAL_SPACE = 0.46
+METAL_OPEN = {(8, 0): (3.0, 3.8), (10, 0): (3.0, 3.46), (30, 0): (3.0, 3.8),
+              (50, 0): (3.0, 3.8), (67, 0): (3.0, 3.8)}
+METAL_GAPS = [(1.0, 5.0), (1.0, 2.0), (1.0, 1.0)]
+UPRIGHT = {(8, 0): False, (10, 0): True, (30, 0): False, (50, 0): True, (67, 0): False}
+
+# Square, pitch and space to drawn metal
+TOP_PATTERNS = {
+    (126, 0): (6.0, 9.5, 3.5),
+    (134, 0): (6.0, 9.5, 3.5),
 }
 
 # Macros, pads, bond pads and corners are kept clear on every layer. Their
@@ -134,28 +143,61 @@ log("Activ and GatPoly filled")
 # Metals
 # ----------------------------------------------------------------------------
 # A layer that already carries fill from the database is left as it is.
-for layer, patterns in METAL_PATTERNS.items():
-    if not db.Region(top.begin_shapes_rec(layout.layer(layer[0], 22))).is_empty():
+def filled(layer):
+    return not db.Region(top.begin_shapes_rec(layout.layer(layer[0], 22))).is_empty()
+
+
+for layer, (size, pitch) in METAL_OPEN.items():
+    if filled(layer):
         log(f"{layer[0]}/22 already filled")
         continue
-    placed = []
-    for at, (width, height, pitch_x, pitch_y, space) in enumerate(patterns):
-        cell, pitch_box = fill_cell(f"caorle_fill_{layer[0]}_{at}", [((layer[0], 22), width, height)], pitch_x, pitch_y)
-        inset = min(pitch_x - width, pitch_y - height) / 2
-        for tile in tiles(pitch_x, pitch_y):
-            near = tile.enlarged(um(space + 1), um(space + 1))
-            free = (frame & db.Region(tile)) - hard
-            free -= drawn(layer, near).sized(um(space - inset))
-            free -= drawn((layer[0], 2), near).sized(um(space - inset))
-            if placed:
-                free -= db.Region(top.begin_shapes_rec_touching(layout.layer(layer[0], 22), near)).sized(um(space - inset))
-            place(cell, pitch_box, free, origin)
-        placed.append(cell)
+    grid = [(f"caorle_fill_{layer[0]}_open", size, size, pitch, pitch)]
+    for across, along in METAL_GAPS:
+        width, height = (across, along) if UPRIGHT[layer] else (along, across)
+        grid.append((f"caorle_fill_{layer[0]}_{width:g}x{height:g}", width, height,
+                     width + METAL_SPACE, height + METAL_SPACE))
+    cells = [fill_cell(name, [((layer[0], 22), width, height)], pitch_x, pitch_y)
+             for name, width, height, pitch_x, pitch_y in grid]
+    step_x, step_y = grid[0][3], grid[0][4]
+    for tile in tiles(step_x, step_y):
+        near = tile.enlarged(um(METAL_SPACE + 1), um(METAL_SPACE + 1))
+        free = (frame & db.Region(tile)) - hard
+        free -= (drawn(layer, near) + drawn((layer[0], 2), near)).sized(um(METAL_SPACE / 2))
+        if free.is_empty():
+            continue
+        # A free polygon that takes no shape at all comes back only in the
+        # remaining polygons, so those are collected with the remaining parts.
+        rest = db.Region()
+        top.fill_region(free, cells[0][0].cell_index(), cells[0][1], origin, rest, db.Vector(), rest)
+        for cell, pitch_box in cells[1:]:
+            if rest.is_empty():
+                break
+            left = db.Region()
+            top.fill_region(rest, cell.cell_index(), pitch_box, None, left, db.Vector(), left)
+            rest = left
+    log(f"{layer[0]}/22 filled")
+
+for layer, (size, pitch, space) in TOP_PATTERNS.items():
+    if filled(layer):
+        log(f"{layer[0]}/22 already filled")
+        continue
+    cell, pitch_box = fill_cell(f"caorle_fill_{layer[0]}_0", [((layer[0], 22), size, size)], pitch, pitch)
+    inset = (pitch - size) / 2
+    for tile in tiles(pitch, pitch):
+        near = tile.enlarged(um(space + 1), um(space + 1))
+        free = (frame & db.Region(tile)) - hard
+        free -= (drawn(layer, near) + drawn((layer[0], 2), near)).sized(um(space - inset))
+        place(cell, pitch_box, free, origin)
     log(f"{layer[0]}/22 filled")
 
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
+# A fill cell that found no room would become a second top cell
+for cell in list(layout.each_cell()):
+    if cell.name.startswith("caorle_fill_") and cell.parent_cells() == 0:
+        cell.delete()
+
 options = db.SaveLayoutOptions()
 options.write_context_info = False
 layout.write(out_file, options)
