@@ -24,7 +24,7 @@ ORFS       = cd $(PROJECT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 
 SIGNOFF_CONFIG := signoff/caorle_chip.toml
 
-.PHONY: all synth floorplan global_place place cts global_route route finish gds early check timing picture \
+.PHONY: all synth floorplan global_place place cts global_route route finish gds early check timing picture layout_picture \
         ci ci_signoff unit clean_flow signoff signoff_run scan_final xcheck_final skew idle_ratio ir_maps
 
 all: place
@@ -196,6 +196,11 @@ timing:
 	TIMING_ODB=$(RESULTS)/3_place.odb TIMING_SDC=flow/constraints/func.sdc \
 	  TIMING_OUT=$(FLOW_WORK)/func_placement_timing.rpt \
 	  openroad -no_init -no_splash -exit scripts/placement_timing.tcl
+
+# The routed chip as the flow's GDS draws it, in the kit's layer colours
+layout_picture:
+	$(PYTHON) scripts/render_layout.py $(RESULTS)/6_final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  $(FLOW_WORK)/layout.png 700
 
 picture:
 	BOXES_ODB=$(RESULTS)/3_place.odb BOXES_OUT=$(FLOW_WORK)/3_place.boxes \
