@@ -194,6 +194,31 @@ dict for {pin inst} $sram_pins {
 puts "eco: [dict size $sram_pins] SRAM pins buffered"
 repair_design -verbose
 
+# A driver that repair leaves over its capacitance limit (run 18: a wrapper
+# output register at 304 fF against 300) gets a buf_8 beside it for its net.
+foreach pin [violating_pins max_capacitance slow $work_dir/capacitance_left.rpt] {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+  set box [[$iterm getInst] getBBox]
+  set location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$iterm getNet] getName]] -location $location \
+    -buffer_name eco_load -net_name eco_load_net
+  puts "eco: $pin buffered for its load"
+}
+
+# In shift mode the test multiplexers hand clk_core to the sample and SPI
+# trees, which are much shallower than the core tree, and run 18 put their
+# port registers 1.6 ns before the mean of the port registers (1.2 ns
+# allowed). Delay is added on the multiplexers' test input only, so the
+# functional clocks keep their timing, and hold repair below sees it.
+source [file join $flow_dir clock_schedule.tcl]
+set test_delay_stages 20
+foreach inst [$block getInsts] {
+  if {![string match "*_clock_mux.u_cell" [$inst getName]]} continue
+  insert_delay [list [$inst findITerm A1]] $test_delay_stages sg13g2_buf_8
+  puts "eco: $test_delay_stages delay stages ahead of [$inst getName]/A1"
+}
+
 # Routing the repaired nets cost up to 0.06 ns of setup slack against the
 # estimate, so setup is repaired with 0.10 ns to spare.
 repair_timing -setup -setup_margin 0.10 -skip_buffer_removal -verbose
@@ -330,6 +355,7 @@ set cells_after [llength [$block getInsts]]
 set hold_after  [llength [get_cells -quiet hold*]]
 
 filler_placement $::env(FILL_CELLS)
+global_connect
 check_placement
 if {$drc_count > 0} {
   write_db $work_dir/5_4_eco_violations.odb
