@@ -89,9 +89,12 @@ set ::clock_tree_built 1
 source $::env(POST_TREE_SDC)
 set_propagated_clock [all_clocks]
 
-# Pad nets stay as they are: a buffer there would sit in the pad ring.
+# Pad nets stay as they are: a buffer there would sit in the pad ring. The
+# supply nets stay free, or global_connect skips them at the end.
 foreach bterm [$block getBTerms] {
-  [$bterm getNet] setDoNotTouch 1
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  $net setDoNotTouch 1
 }
 
 # ----------------------------------------------------------------------------
