@@ -1125,6 +1125,13 @@ top edge (y from 1,071 um), which halves the rail length to a strap there. The
 clock tree buffers are also placed with two free sites on each side, so that
 the tree's high-current cells do not stack in one row.
 
+With these, run 19 dropped 6.3 mV on VDD and 5.0 mV on VSS at 1.25 times the
+virus window's power, a margin of 17.7 mV to the 24 mV limit, and its worst
+point lies at registers of the peak search rather than at a clock buffer. The
+maps of run 15 (before the column straps) and run 19 are kept in ``runs/``.
+Part of the change comes from the lower power of run 19, whose leaf clock
+buffers are smaller.
+
 12.5  Clock tree
 ================
 

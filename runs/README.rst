@@ -8,7 +8,7 @@ Each run that decided something is listed below, with its record beside this
 file. WNS and TNS are setup at the slow corner with 5% derates and the 3%
 setup uncertainty, from the flow's own estimate of placement parasitics with
 ideal clocks. Hold is read before any hold repair, so it is not a result.
-Runs 14 and 15 are read by ``signoff run`` on the routed database, with
+Runs 14, 15, 18 and 19 are read by ``signoff run`` on the routed database, with
 extracted parasitics and propagated clocks, in functional mode.
 Area is cell and macro area over the core. Runs 3 and 5 are read with the
 flow's own constraints, and their records give the functional mode alone.
@@ -176,3 +176,23 @@ flow's own constraints, and their records give the functional mode alone.
      - 0 router, deck not run
      - not read
      - ``17_eco_stage.rst``
+   * - 18
+     - read stage and idle gating in the RTL, fitted wire RC, fixed gates, SRAM pin buffers, ECO stage
+     - finished GDS, sign-off without record (stopped in the DRC deck)
+     - met (+0.148 after the ECO stage)
+     - 0.0
+     - met in every mode; 1,512 hold cells
+     - 0
+     - 0 router; density, front, back, wells 0 markers
+     - see record
+     - ``18_closure.rst``
+   * - 19
+     - run 18 through the ECO stage with supply connection, load buffer and test clock delay
+     - finished GDS, sign-off without drc and mutants
+     - +0.114
+     - 0.0
+     - -0.028 shift fast (12 endpoints); 1,689 hold cells
+     - 0
+     - 0 router, deck not run
+     - see record
+     - ``19_eco_round.rst``

@@ -8,54 +8,63 @@ code and carrier loops in a shared loop processor, and streams pseudorange measu
 host over SPI. The core runs at 117.5 MHz. The chip holds ten SRAM macros inside a 52-pad ring
 and is signed off flat as the level `caorle_chip`.
 
-![Routed chip, run 15: SRAMs in blue, standard-cell rows in green, pad ring in orange](runs/layout_run15.png)
+![Routed chip, run 18, drawn from its GDS: SRAMs, standard-cell rows with their routing, the top-metal grid and the pad ring](runs/layout_run18.png)
 
 ## Status
 
-The chip is routed and streamed to a GDS with seal ring and fill (run 15), and it is **not
-signed off**. The RTL is frozen at commit ee02bc5: from here on an RTL change needs a reason
-from a report, a review or a failing test. The outline that 53% utilisation gives from the
-frozen netlist (2,190 um core, 2,865 um die, specification section 12.2) is in the floorplan and
-is a goal on `die_area_um2` in `signoff/caorle_chip.toml`.
+The chip is routed, repaired by a scripted ECO stage and streamed to a GDS with seal ring and
+fill, and it is **not signed off**. Since the RTL freeze (ee02bc5) the RTL has changed twice,
+each time with a sign-off report as its reason: the register read decode is registered (run
+15's setup miss on the read path) and the idle clock gating was extended (run 15's idle ratio).
 
-Run 14 made the first complete `signoff run` (every group, modes func, shift and mbist, slow,
-typical and fast corners) on the run 13 database, and gave `SIGNOFF FAIL`. Run 15, on the
-derived outline with the shorter clock tree and gated scan outputs, ran every group but `drc`
-and `lvs`. The figures below come from run 15 (commit 2e70793 for the flow) unless the row
-names another run, and each miss stands in `signoff/pending` with its figure and cause.
+The figures below come from run 19 (`runs/19_eco_round.rst`): run 18's routed database
+(`runs/18_closure.rst`, flow at commit 2f63d5d) taken through the ECO stage of commit 98ffae4
+with the supply fix of commit 50c86c4, then finished, streamed and judged by `signoff run`
+with every group but `drc` and `mutants` (the DRC deck takes about two hours and was run on run
+18's GDS instead; the mutant draw runs in CI). Rows that name another run come from it. Every
+miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty | 117.5 MHz (8.51 ns) | -0.704 ns on 13 endpoints after detailed routing (+0.021 ns at global route) | run 15 | open |
-| Hold, 50 ps uncertainty, every corner | >= 0 | -0.196 ns slow, -0.113 ns fast at F2's B_DIN pins after routing; 914 hold cells | run 15 | open |
-| Core clock skew | 0.6 ns | 0.856 ns slow with 5% derates, 0.567 ns without; 0.510 ns typical, 0.393 ns fast (`make skew`) | run 15 | open at the slow corner |
-| Static IR drop at 1.25 x virus power | 24 mV (1.6% at measured power) | VDD 0.650% (7.8 mV) at 1.0 x the virus window's 101.8 mW, 9.7 mV at 1.25 x; VSS 8.3 mV at 1.25 x (maps in `runs/15_ir_vdd.png`, `runs/15_ir_vss.png`) | run 15 | met |
-| Idle standard-cell power | <= 15% of full load | 30.6% (27.5 of 90.1 mW); the clock tree above the gates and the ungated register tree draw 16.4 mW in idle (`make idle_ratio`) | run 15 | open |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty | 117.5 MHz (8.51 ns) | met: setup slack +0.114 ns (func and mbist, slow); shift +17.97 ns | run 19 | met |
+| Hold, 50 ps uncertainty, every corner | >= 0 | func and mbist met at every corner (+0.021 ns fast, +0.031 ns slow); shift -0.028 ns at the fast corner on 12 endpoints; 1,689 hold cells (bound 2,600) | run 19 | open in shift mode |
+| Core clock skew, timed sink pairs, derates and common-path credit | 0.6 ns | 0.687 ns slow (0.789 without the credit, 0.403 without derates); typical 0.462, fast 0.376 (`make skew`) | run 18 | open |
+| Static IR drop at 1.25 x virus power | 24 mV | VDD 6.3 mV, VSS 5.0 mV at 1.25 x the virus window's power, fed from the six core supply pairs; worst at registers of the peak search, no longer at a clock buffer (maps `runs/19_ir_vdd.png`, `runs/19_ir_vss.png`; run 15 before the column straps: 9.7 and 8.3 mV, `runs/15_ir_vdd.png`, `runs/15_ir_vss.png`) | run 19 | met |
+| Idle standard-cell power | <= 15% of full load | 20.6% (14.66 of 71.08 mW); run 15 read 30.6% (`make idle_ratio`) | run 19 | open |
+| Slew, capacitance and fanout | kit and SDC limits | pass in every mode and corner | run 19 | met |
+| Clock port skew and clock slew | sign-off limits | pass in every mode | run 19 | met |
 | Search over all half-chip phases | <= 27,000 cycles | 25,865 cycles | bench, test=workload | met |
 | Slot boundary to first correlation | <= 64 core cycles | 36 at N = 6 (bench), 46 at N = 10 (unit bench) | test=swap, `make unit` | met |
-| Core utilisation at RTL freeze | 53% | 53.0% of the derived core at the floorplan, 52.7% routed (cells and macros over the core, fillers left out) | spec 12.2, run 15 | met |
-| Placed cells | about 32,000 (estimate) | 88,053 placed cells, 66,598 logic cells at synthesis | run 15 | above the estimate, see `runs/06_six_channels.rst` |
-| Testbench and mutants | bench passes; 85% of 30 and 70% of 20 mutants caught | ten runs pass; 86.7% and 75% caught | run 15 | met |
-| RTL coverage, in CI | 90% of lines and of branches | 99.1% of lines, 97.5% of branches | run 15, `make ci_signoff` | met |
-| SIGNOFF PASS, seal ring and fill in the GDS | PASS | `SIGNOFF FAIL` (run 14); run 15 fails slack, electrical, routing (a `tool:` row) | runs 14, 15 | open |
-| Scan shift and MBIST on the final netlist | pass | scan shift passes through all four chains of the routed database at both spi_cs_n levels (`make scan_final`); the MBIST run passes in gate-level simulation of the final netlist (`gatesim`) | run 15 | met |
-| No control output unknown after reset (four-state) | pass | passes on the synthesised netlist and on the final netlist of run 15 | run 11, `make xcheck`, `make xcheck_final` | met |
+| Core utilisation at RTL freeze | 53% | 53.0% at the floorplan of the frozen netlist; 49.5% after the RTL changes (CI placement) | spec 12.2, CI | met |
+| Placed cells | about 32,000 (estimate) | 88,362 cells in the final netlist | run 19 | above the estimate, see `runs/06_six_channels.rst` |
+| Testbench and mutants | bench passes; 85% of 30 and 70% of 20 mutants caught | ten runs pass; 29 of 30 and 15 of 20 caught | CI at commit 98ffae4 | met |
+| RTL coverage | 90% of lines and of branches | passes (`coverage` group) | run 19, CI | met |
+| Scan shift and MBIST on the final netlist | pass | scan shift through four chains of 2,250 flops at both spi_cs_n levels (`make scan_final`); MBIST and the other bench runs in gate-level simulation (`gatesim`, 20 of 20) | run 19 | met |
+| No control output unknown after reset (four-state) | pass | passes on the final netlist (`make xcheck_final`) | run 19 | met |
+| LVS | pass | passes, 27 of 27 items (SRAMs, pads and bond pads are the kit's black boxes) | run 18 | met on run 18 |
+| DRC with seal ring and fill | no marker | run 18's GDS: density, front, back, wells and four further decks 0 markers; the main deck, one further deck and the tiled deck did not finish | run 18 | open |
+| SIGNOFF PASS | PASS | not reached: the last complete run is run 14 (`SIGNOFF FAIL`); run 19 leaves slack (shift hold), routing (a `tool:` row) and the pending DRC | runs 14, 19 | open |
 
 Closed: specification and interface (`doc/`), review table with the tests that cover each
-finding, bit-exact reference model and vectors, full RTL (frozen), self-checking bench (ten
-runs, all passing, mutants above their bars), constraints for modes func, shift and mbist, the
-flow from RTL to a finished GDS (`make gds`), clock-domain crossings (every crossing listed,
-`signoff run --only crossings` passes), LVS, equivalence and gate-level simulation (run 14).
+finding (`doc/design_review.rst`, with the review of the idle gating as R3-1 and R3-2),
+bit-exact reference model and vectors, RTL, self-checking bench with every mutant survivor
+answered (`runs/10_bench_mutants.rst`), constraints for modes func, shift and mbist, the flow
+from RTL to a finished GDS with the ECO stage between routing and finishing (`make gds`), wire
+RC fitted to extraction (`runs/16_parasitics.rst`), setup in every mode, crossings, LVS,
+equivalence, gate-level simulation, electrical limits, clock port skew, the power grid check,
+the hand-off views (`make handoff`, `doc/integration.rst` section 8) and the pad table
+(`doc/integration.rst` section 2, generated by `scripts/pad_table.tcl`).
 
-Open, each in `signoff/pending`: setup and hold misses that appear after detailed routing
-(a scripted ECO on the routed database is next), slew and capacitance at SRAM pins and two
-clock roots with fanout above 8, the core clock skew with derates, DRC and LVS on the finished
-GDS of run 15 (about two hours of deck time), the idle ratio (30.6%, mostly clock power in
-idle), and the sign-off record (`runs/signoff.csv`). The routing check counts the bond pads' TopMetal2 pins as
-nets above Metal5; that row is marked as a fault of the command. The nine mutant survivors and
-their reasons are in `runs/10_bench_mutants.rst`. Known limitations of the design (carrier loop
-phase reference, 1/8-chip code resolution) are listed in section 14 of the specification.
-Trunk placement that keeps clock buffers out of the butterfly channel has not been done.
+Open, each in `signoff/pending`: shift-mode hold at the fast corner (-0.028 ns on 12
+endpoints, made by the test clock delay of run 19's ECO; the next ECO round repairs hold
+against the shift constraints), the core clock skew with derates (0.687 ns: the ungated and
+gated trees part at the pad, and the fixed gates deepened the acquisition tree), the idle ratio
+(20.6%: the ungated tree, the sequencer and the register file, which idle needs, would have to
+move behind enables or gates), DRC on run 19's GDS, and the sign-off record
+(`runs/signoff.csv`), which needs one complete run. The routing check counts the bond pads'
+TopMetal2 pins as nets above Metal5; that row is marked as a fault of the command, and no signal
+wire runs above Metal5. The chip is therefore not signed off. Known limitations of the design
+are listed in section 14 of the specification.
 
 ## Layout of the repository
 
@@ -92,17 +101,31 @@ unit benches (`make unit`) beside the flow through placement (which stops on an 
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), then
 `signoff run --early` on the placed database, the floorplan and scan check
 (`scripts/check_floorplan`), the four-state reset check (`make xcheck`) and the scan shift
-simulation (`make scan`). `.ci/run` calls it, and it took 16 minutes from a clean clone on 15 cores (commit 2305b50).
+simulation (`make scan`). `.ci/run` calls it, and it took 19 minutes from a clean clone with an empty HOME on 15 cores, beside
+a flow run (commit 98ffae4).
 
-`make signoff` rebuilds the chip to its finished GDS (`make gds`: flow, seal ring and fill) and
-runs `signoff run signoff/caorle_chip.toml` with every group, then the project's own checks:
-the scan shift simulation on the routed database (`make scan_final`), the four-state reset check
-on the final netlist (`make xcheck_final`), the core clock skew at each corner (`make skew`), the
-idle ratio (`make idle_ratio`) and the IR maps at 1.25 times the virus power (`make ir_maps`).
-It takes about four hours on 15 cores, two of them in the DRC deck, and runs outside CI.
+`make signoff` rebuilds the chip to its finished GDS (`make gds`: flow, ECO stage, seal ring and
+fill) and runs `signoff run signoff/caorle_chip.toml` with every group and `--record`, then the
+project's own checks: the scan shift simulation on the routed database (`make scan_final`), the
+four-state reset check on the final netlist (`make xcheck_final`), the core clock skew at each
+corner (`make skew`), the idle ratio with the clock tree classes (`make idle_ratio`) and the IR
+maps at 1.25 times the virus power (`make ir_maps`). It takes about five hours on 15 cores, two
+of them in the DRC deck, and runs outside CI. `make handoff` then writes the hand-off views
+(GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode) with a manifest, and reads
+each back.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make global_route`,
 `make route`, `make finish`, `make early`, `make check`, `make unit`, `make timing`,
-`make picture`. The model's self-test is
+`make picture`, `make layout_picture`, `make eco`. The model's self-test is
 `python3 tests/model/test_model.py`, and `python3 tests/cases/generate_cases.py` remakes the
 vectors.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this README. Its hand-off views come from run 19, the
+best routed database, and the chip is **not signed off**: no single `make signoff` from a clean
+checkout has been run on it, run 19 was judged without the DRC deck, and shift-mode hold, the
+skew with derates, the idle ratio and DRC stay open as listed above. `signoff run signoff/caorle_chip.toml --release` was not run on it: a release runs every
+check (the command answers `SIGNOFF ERROR: a release runs every check: drop --only` to a
+shorter run), which takes about two hours with the DRC deck, and with rows open in
+`signoff/pending` it would fail.
