@@ -175,7 +175,8 @@ severity, the fix now in the specification and the test or run that covers it.
        themselves, and 187 of them are delay buffers (2.30 mW) that pad the
        ungated sub-tree up to the gated sub-trees' insertion.
      - Serious
-     - Open. Idle must lose at least 2.9 mW more. The ungated sub-tree has to
+     - Open. Run 19 measured 20.6% (14.66 of 71.08 mW), with the leaf
+       clock buffers made smaller. Idle must lose at least 2.9 mW more. The ungated sub-tree has to
        run without delay padding (its registers clocked early, with hold cells
        on their paths), and registers that hold through idle in the register
        file, sequencer and memory wrappers have to move behind an enable or a
@@ -192,8 +193,10 @@ severity, the fix now in the specification and the test or run that covers it.
        placement can therefore save at most 0.030 mW, 0.2% of the 13.5 mW idle
        limit.
      - Minor
-     - Open. The fixed placement is removed, or kept for a reason that is
-       stated, and the clock tree section no longer credits it with idle
-       power.
+     - Open. Runs 18 and 19 were built with the gates fixed. Run 18 drew
+       0.04 mW in the gated tree in idle, its acquisition sub-tree came out
+       0.4 ns deeper and the skew with derates rose to 0.687 ns (0.576 ns in
+       run 15), so the fixed placement is to be removed. The clock tree
+       section no longer credits it with idle power.
      - Clock tree classes of the next routed run: cells above the gates that
        feed gates alone, and ``make skew`` at the slow corner
