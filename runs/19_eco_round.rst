@@ -87,6 +87,9 @@ Shift-mode port skew                           1.599 ns          pass
 Shift-mode hold, fast                          met               -0.028 ns
 Hold cells                                     1,512             1,689
 Idle ratio                                     20.1%             20.6%
+Skew, slow, derates and CRPR                   0.687 ns          0.678 ns
 =============================================  ================  ================
 
-DRC was not run on this GDS. LVS passed on run 18's GDS (27 of 27 items); on this GDS it was still running when this record was written.
+``make handoff`` wrote the 13 views of this run (GDS, LEF, Liberty at three
+corners, two netlists, SPEF at three corners, SDC of three modes) in 228 s and
+read each back without failure. DRC was not run on this GDS. LVS passed on run 18's GDS (27 of 27 items); on this GDS it was still running when this record was written.
