@@ -15,7 +15,23 @@ strap set over the central column, and the ECO stage after routing (record
 ``make signoff_run``, ``make idle_ratio``, ``make scan_final``,
 ``make xcheck_final`` and ``make skew``, at commit 2f63d5d for the flow.
 
-1  Flow
+1  Where run 15's insertion went
+===============================
+
+Before the tree was changed, the latest register of run 15 (an acquisition
+register, 3.28 ns at the slow corner on sign-off's SPEF) was traced stage by
+stage. The board input and the pad took 0.55 ns, three buf_16 stages from the
+pad to the acquisition gate 0.79 ns, the gate itself 0.41 ns (a
+sg13g2_slgcp_1 driving a long net at 0.36 ns of slew), a single-fanout buffer
+after it 0.24 ns, and the six stages of the acquisition sub-tree with its leaf
+1.29 ns. The wires on the whole path added about 0.3 ns, so a non-default rule
+on Metal4 and Metal5 for the trunk could win at most a tenth of the insertion,
+and it was not applied. The gate and the stages that follow it were the
+target: the gates were fixed beside the root so that each drives a short net,
+and the leaves were made smaller. The channel sub-trees carried up to nine
+padding stages of 0.1 ns to match the acquisition sub-tree.
+
+2  Flow
 =======
 
 Synthesis gave 1,143 registers on the ungated clk_core tree, down from 2,136.
@@ -48,7 +64,7 @@ rest.
 With the read decode registered and the estimate near extraction, the misses
 that the ECO met were 0.07 ns, against 0.70 ns in run 15.
 
-2  Sign-off
+3  Sign-off
 ===========
 
 ``signoff run`` on the finished GDS passed lock, design, size, structure,
@@ -80,7 +96,7 @@ on the multiplexers' test inputs only, so the functional clocks keep their
 timing and hold repair sees the shifted test clocks. Run 19 applies the three
 fixes to this run's routed database.
 
-3  Own checks
+4  Own checks
 =============
 
 The scan shift through all four chains (2,250 flops each) passed at both
@@ -121,7 +137,7 @@ the review's finding R3-2 foresaw. Run 15 read 0.576 ns on the same Liberty,
 so this run is worse, and the fixed placement has no idle power to show for it
 (0.04 mW in the gated tree in idle).
 
-4  Before and after
+5  Before and after
 ===================
 
 The figures of run 15 and run 18 are compared below.
@@ -143,7 +159,7 @@ Idle ratio                                     30.6%             20.1%
 Supply pins on no net                          0                 1,029,476
 =============================================  ================  ================
 
-5  Not run or not met
+6  Not run or not met
 =====================
 
 The DRC and LVS groups of this run were still running when run 19 was
