@@ -16,7 +16,7 @@ strap set over the central column, and the ECO stage after routing (record
 ``make xcheck_final`` and ``make skew``, at commit 2f63d5d for the flow.
 
 1  Where run 15's insertion went
-===============================
+================================
 
 Before the tree was changed, the latest register of run 15 (an acquisition
 register, 3.28 ns at the slow corner on sign-off's SPEF) was traced stage by
