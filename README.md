@@ -101,8 +101,8 @@ unit benches (`make unit`) beside the flow through placement (which stops on an 
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), then
 `signoff run --early` on the placed database, the floorplan and scan check
 (`scripts/check_floorplan`), the four-state reset check (`make xcheck`) and the scan shift
-simulation (`make scan`). `.ci/run` calls it, and it took 19 minutes from a clean clone with an empty HOME on 15 cores, beside
-a flow run (commit 98ffae4).
+simulation (`make scan`). `.ci/run` calls it, and it took 16 minutes (931 s) from a clean clone with an empty HOME on 15
+cores, beside a sign-off run (commit cf6b4ee).
 
 `make signoff` rebuilds the chip to its finished GDS (`make gds`: flow, ECO stage, seal ring and
 fill) and runs `signoff run signoff/caorle_chip.toml` with every group and `--record`, then the
