@@ -92,4 +92,8 @@ Skew, slow, derates and CRPR                   0.687 ns          0.678 ns
 
 ``make handoff`` wrote the 13 views of this run (GDS, LEF, Liberty at three
 corners, two netlists, SPEF at three corners, SDC of three modes) in 228 s and
-read each back without failure. DRC was not run on this GDS. LVS passed on run 18's GDS (27 of 27 items); on this GDS it was still running when this record was written.
+read each back without failure. DRC was not run on this GDS. LVS passed on this GDS (27 of 27 items, 3,131 s), as on run 18's. The
+workload drew 82.9 mW (run 15: 101.8 mW). The run ended
+``SIGNOFF FAIL ... 24 passed; failed: electrical; open: routing, slack``, the
+electrical failure being the pending row that no longer had a miss under it,
+since removed.

@@ -29,7 +29,7 @@ miss stands in `signoff/pending` with its figure and cause.
 | Core clock, slow corner, 5% OCV, 3% setup uncertainty | 117.5 MHz (8.51 ns) | met: setup slack +0.114 ns (func and mbist, slow); shift +17.97 ns | run 19 | met |
 | Hold, 50 ps uncertainty, every corner | >= 0 | func and mbist met at every corner (+0.021 ns fast, +0.031 ns slow); shift -0.028 ns at the fast corner on 12 endpoints; 1,689 hold cells (bound 2,600) | run 19 | open in shift mode |
 | Core clock skew, timed sink pairs, derates and common-path credit | 0.6 ns | 0.678 ns slow (0.780 without the credit, 0.394 without derates); typical 0.441, fast 0.359 (`make skew`); run 18 read 0.687 ns | run 19 | open |
-| Static IR drop at 1.25 x virus power | 24 mV | VDD 6.3 mV, VSS 5.0 mV at 1.25 x the virus window's power, fed from the six core supply pairs; worst at registers of the peak search, no longer at a clock buffer (maps `runs/19_ir_vdd.png`, `runs/19_ir_vss.png`; run 15 before the column straps: 9.7 and 8.3 mV, `runs/15_ir_vdd.png`, `runs/15_ir_vss.png`) | run 19 | met |
+| Static IR drop at 1.25 x virus power | 24 mV | VDD 6.3 mV, VSS 5.0 mV at 1.25 x the virus window's power (82.9 mW at 1.0 x, run 15 101.8 mW), fed from the six core supply pairs; worst at registers of the peak search, no longer at a clock buffer (maps `runs/19_ir_vdd.png`, `runs/19_ir_vss.png`; run 15 before the column straps: 9.7 and 8.3 mV, `runs/15_ir_vdd.png`, `runs/15_ir_vss.png`) | run 19 | met |
 | Idle standard-cell power | <= 15% of full load | 20.6% (14.66 of 71.08 mW); run 15 read 30.6% (`make idle_ratio`) | run 19 | open |
 | Slew, capacitance and fanout | kit and SDC limits | pass in every mode and corner | run 19 | met |
 | Clock port skew and clock slew | sign-off limits | pass in every mode | run 19 | met |
@@ -41,9 +41,9 @@ miss stands in `signoff/pending` with its figure and cause.
 | RTL coverage | 90% of lines and of branches | passes (`coverage` group) | run 19, CI | met |
 | Scan shift and MBIST on the final netlist | pass | scan shift through four chains of 2,250 flops at both spi_cs_n levels (`make scan_final`); MBIST and the other bench runs in gate-level simulation (`gatesim`, 20 of 20) | run 19 | met |
 | No control output unknown after reset (four-state) | pass | passes on the final netlist (`make xcheck_final`) | run 19 | met |
-| LVS | pass | passes, 27 of 27 items (SRAMs, pads and bond pads are the kit's black boxes) | run 18 | met on run 18 |
+| LVS | pass | passes, 27 of 27 items (SRAMs, pads and bond pads are the kit's black boxes); also on run 18 | run 19 | met |
 | DRC with seal ring and fill | no marker | run 18's GDS: density, front, back, wells and four further decks 0 markers; the main deck, one further deck and the tiled deck did not finish | run 18 | open |
-| SIGNOFF PASS | PASS | not reached: the last complete run is run 14 (`SIGNOFF FAIL`); run 19 leaves slack (shift hold), routing (a `tool:` row) and the pending DRC | runs 14, 19 | open |
+| SIGNOFF PASS | PASS | not reached: the last complete run is run 14 (`SIGNOFF FAIL`); run 19 (every group but drc and mutants) passed 24 groups and left slack (shift hold), routing (a `tool:` row) and a stale electrical row since removed, with DRC not run | runs 14, 19 | open |
 
 Closed: specification and interface (`doc/`), review table with the tests that cover each
 finding (`doc/design_review.rst`, with the review of the idle gating as R3-1 and R3-2),
