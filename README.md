@@ -8,7 +8,7 @@ code and carrier loops in a shared loop processor, and streams pseudorange measu
 host over SPI. The core runs at 117.5 MHz. The chip holds ten SRAM macros inside a 52-pad ring
 and is signed off flat as the level `caorle_chip`.
 
-![Routed chip, run 18, drawn from its GDS: SRAMs, standard-cell rows with their routing, the top-metal grid and the pad ring](runs/layout_run18.png)
+![Routed chip, run 19, drawn from its GDS by make layout_picture: SRAMs, standard-cell rows with their routing, the top-metal grid and the pad ring](runs/layout_run19.png)
 
 ## Status
 
@@ -21,7 +21,8 @@ The figures below come from run 19 (`runs/19_eco_round.rst`): run 18's routed da
 (`runs/18_closure.rst`, flow at commit 2f63d5d) taken through the ECO stage of commit 98ffae4
 with the supply fix of commit 50c86c4, then finished, streamed and judged by `signoff run`
 with every group but `drc` and `mutants` (the DRC deck takes about two hours and was run on run
-18's GDS instead; the mutant draw runs in CI). Rows that name another run come from it. Every
+18's GDS instead; the mutant draw runs in CI). Rows that name another run come from it, run 18 from the flow at commit 2f63d5d; rows that
+name the bench, the unit benches or CI come from the CI run at commit cf6b4ee. Every
 miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | Source | State |
