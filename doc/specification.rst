@@ -147,8 +147,9 @@ mbist    0          0        all three clocks, BIST running on the macros at 8.5
 
 In test mode the clock muxes in ``clock_reset`` replace the sample and SPI
 clocks by clk_core. The unit clock gates (acquisition, one per tracking
-channel, loop processor, BIST) are ``sg13g2_slgcp_1`` cells with their test
-enable on ``scan_en`` and pass the clock during shift.
+channel, loop processor, BIST) and the register gates (section 3.4) are
+``sg13g2_slgcp_1`` cells with their test enable on ``scan_en`` and pass the
+clock during shift.
 
 3.4  Clock gates
 ================
@@ -176,17 +177,63 @@ is written only by a push, which the loop processor raises while it is busy,
 and busy holds that gate open. The channel enables are described in
 section 8.3.
 
-In idle (section 10) only the registers that idle needs are clocked by
-clk_core without a gate: ``reg_file`` with its synchronisers,
-``slot_sequencer``, the read side of the sample FIFO, the slot configuration
-acknowledge synchroniser, the measurement FIFO pointers and read word, the S
-wrapper, the reset synchronisers and hold registers, the acquisition
-controller's command and gate enable registers, which must see a command while
-the gate is closed, and the A0 and A1 wrappers, which the sequencer writes at
-every swap and whose BIST bus registers share the macro clock net
-(section 5.2). The limit on idle power counts the clock tree above
-the gates, so the registers that idle does not need are kept off this sub-tree
-(run 15 idle ratio 30.6% against 15%).
+Registers of ``reg_file``, ``slot_sequencer``, ``meas_fifo``, the read side
+of ``sample_fifo``, the acquisition controller and the single-port 256-word
+wrappers that load only on an event have register gates of their own, which
+sit in those modules behind the same ``clock_gate`` wrapper. The enable of
+each register gate is exactly the load condition of its registers, so they
+load in the same cycles as with a register enable. The wrapper read data
+registers have no reset, and every other register behind these gates has an
+asynchronous reset, so the gates are not opened by a datapath reset. The
+register gates are listed below.
+
+====================================  ================================================  ==================================================
+Gate                                  Registers                                         Enable
+====================================  ================================================  ==================================================
+``reg_file`` command                  ``cmd_held``                                      command toggle seen
+``reg_file`` frame                    ``rx_held``                                       frame toggle seen without a command toggle
+``reg_file`` decode                   ``access_address`` and its registered decode      next access address loaded
+``reg_file`` transaction address      ``txn_address``                                   command taken, or data frame of an active
+                                                                                        transaction that starts an access
+``reg_file`` write data               ``access_wdata``                                  data frame of a write transaction
+``reg_file`` read data                ``access_rdata``                                  register read, refused or bad access, or
+                                                                                        window answer
+``reg_file`` transmit word            ``tx_word``                                       fetch done before its deadline
+``reg_file`` PRN                      ``ACQ_PRN`` state                                 ``ACQ_PRN`` write while acquisition is idle
+``reg_file`` frequency                ``ACQ_FREQ``                                      ``ACQ_FREQ`` write
+``reg_file`` staging 0 to 2           ``STAGE0`` to ``STAGE2``, one gate each           write to that register
+``slot_sequencer`` stream             stream first flag, slot, I and Q                  FIFO pop
+``slot_sequencer`` mix                mixer I and Q                                     stream valid
+``slot_sequencer`` boundary           active and loop processor slot, mask and length,  slot boundary
+                                      dump base and dump write
+``slot_sequencer`` swap latency       ``swap_last``                                     boundary sample correlated
+``slot_sequencer`` dump index         ``dump_index``                                    slot boundary or dump shift
+``slot_sequencer`` header             next gain and length                              first header word read from the schedule
+``slot_sequencer`` configuration      ``cfg_slot``, ``cfg_gain``, ``cfg_length``        configuration sent to the sample domain
+``slot_sequencer`` schedule address   schedule SRAM address                             any schedule access granted
+``slot_sequencer`` schedule data      schedule SRAM write data                          loop processor or host access granted
+``slot_sequencer`` host read          S window read word                                host read returned
+``slot_sequencer`` sums address       accumulator SRAM address                          dump shift or loop processor access granted
+``slot_sequencer`` sums data          accumulator SRAM write data                       dump shift
+``meas_fifo`` read word               measurement FIFO read word                        fetch
+``sample_fifo`` read                  read pointer, its Gray copy and the read word     word loaded from the FIFO
+``fft_engine`` command PRN            ``command_prn``                                   accepted command that runs the code pass
+``fft_engine`` command start          ``command_slot`` and ``command_frequency``        accepted start command
+S, T, A0 and A1 read data             wrapper ``dout``                                  macro read in the previous cycle (section 5.2)
+====================================  ================================================  ==================================================
+
+In idle (section 10) clk_core reaches only these registers without a gate:
+the registers of ``reg_file`` and ``slot_sequencer`` that no gate above holds
+(state machines, counters, synchronisers, flags, the read tag pipeline and a
+few short fields), the sample FIFO's read valid flag and write pointer
+synchronisers, the slot configuration acknowledge synchroniser, the
+measurement FIFO pointers, the reset synchronisers and hold registers, the
+acquisition controller's state and gate enable registers, which must see a
+command while the gate is closed, and the read strobe and BIST bus registers
+of the S, A0 and A1 wrappers, which share the macro clock net (section 5.2).
+The limit on idle power counts the clock tree above the gates, so the
+registers that idle does not need are kept off this sub-tree (run 15 idle
+ratio 30.6% against 15%).
 
 **********
 4  Resets
@@ -341,6 +388,13 @@ the bit masks to all ones. The slow-corner clock-to-output of the macros is
 6.56 to 6.86 ns of the 8.51 ns period. Each DOUT therefore goes straight into
 a register inside the wrapper. A read issued at edge t gives ``dout`` after edge
 t + 1.
+
+The macro changes DOUT only on a read (a write with REN set counts as one), so
+in the single-port 256-word wrappers the DOUT register has a register gate
+(section 3.4). Its enable is a read strobe registered in the wrapper, which
+holds MEN and REN of the port that A_BIST_EN selects. The register therefore
+holds the same value in every cycle as an ungated one, whatever the consumer
+of ``dout``.
 
 Each wrapper drives CLK and BIST_CLK of a port from one gated clock net,
 because the Liberty views time DOUT from CLK alone. The BIST bus is registered
@@ -870,9 +924,10 @@ staging registers never stay locked.
 =====================
 
 The FIFO holds 16 entries of two words. The entries are clocked by the loop
-processor's gate (section 3.4), and the pointers and the read word by
-clk_core. A push into a full FIFO drops the new entry whole, sets
-``ERROR.meas_overflow`` and does not stall the loop processor.
+processor's gate (section 3.4), the pointers by clk_core, and the read word
+by a register gate that opens on a fetch. A push into a full FIFO drops the
+new entry whole, sets ``ERROR.meas_overflow`` and does not stall the loop
+processor.
 The read side is speculative. A fetch returns the word at the read position and
 advances it by one word. A commit pops every entry whose high word lies before
 the most recent fetch that returned a word, because that word is still in the

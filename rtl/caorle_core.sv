@@ -227,6 +227,7 @@ module caorle_core #(
     .write_word  (sample_word),
     .read_clk    (clk_core),
     .read_rst_n  (rst_crossing_core_n),
+    .test_enable (scan_en),
     .read_valid  (fifo_valid),
     .read_word   (fifo_word),
     .read_pop    (fifo_pop)
@@ -260,6 +261,7 @@ module caorle_core #(
   ) u_reg_file (
     .clk                   (clk_core),
     .rst_n                 (rst_hard_n),
+    .test_enable           (scan_en),
     .datapath_in_reset     (datapath_in_reset),
     .cmd_toggle            (cmd_toggle),
     .cmd_word              (cmd_word),
@@ -366,6 +368,7 @@ module caorle_core #(
     .clk                   (clk_core),
     .clk_gated             (acquisition_clk),
     .rst_n                 (rst_datapath_n),
+    .test_enable           (scan_en),
     .clock_enable          (acquisition_clock_enable),
     .stream_valid          (stream_valid),
     .stream_first          (stream_first),
@@ -421,6 +424,7 @@ module caorle_core #(
   ) u_tracking (
     .clk                  (clk_core),
     .rst_n                (rst_datapath_n),
+    .test_enable          (scan_en),
     .channel_clk          (channel_clk),
     .channel_clock_enable (channel_clock_enable),
     .loop_clk             (loop_clk),

@@ -5,6 +5,7 @@ module fft_engine (
   input  logic        clk,
   input  logic        clk_gated,
   input  logic        rst_n,
+  input  logic        test_enable,
   output logic        clock_enable,
 
   // Sample stream
@@ -89,6 +90,8 @@ module fft_engine (
   logic [9:0]  command_prn;
   logic [2:0]  command_slot;
   logic [31:0] command_frequency;
+  logic        command_prn_clk;
+  logic        command_start_clk;
   logic        run_code;
   logic        run_capture;
   logic        t_start;
@@ -119,20 +122,37 @@ module fft_engine (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Command registers
+  // A start without a valid spectrum runs the pass on the PRN register as it stands.
+  clock_gate u_command_prn_gate (
+    .clk         (clk),
+    .enable      (accept & (prn_write | ~spectrum_valid)),
+    .test_enable (test_enable),
+    .gated_clk   (command_prn_clk)
+  );
+
+  always_ff @(posedge command_prn_clk or negedge rst_n) begin
     if (!rst_n) begin
-      command_prn       <= '0;
+      command_prn <= '0;
+    end else begin
+      command_prn <= prn_state;
+    end
+  end
+
+  clock_gate u_command_start_gate (
+    .clk         (clk),
+    .enable      (accept & start_write),
+    .test_enable (test_enable),
+    .gated_clk   (command_start_clk)
+  );
+
+  always_ff @(posedge command_start_clk or negedge rst_n) begin
+    if (!rst_n) begin
       command_slot      <= '0;
       command_frequency <= '0;
     end else begin
-      // A start without a valid spectrum runs the pass on the PRN register as it stands.
-      if (accept && (prn_write || !spectrum_valid)) begin
-        command_prn <= prn_state;
-      end
-      if (accept && start_write) begin
-        command_slot      <= start_slot;
-        command_frequency <= capture_freq;
-      end
+      command_slot      <= start_slot;
+      command_frequency <= capture_freq;
     end
   end
 
@@ -459,19 +479,20 @@ module fft_engine (
   assign t_rdata = twiddle_dout;
 
   sram_1p_256x32 u_twiddle (
-    .clk       (clk_gated),
-    .men       (twiddle_men),
-    .wen       (twiddle_wen),
-    .ren       (twiddle_ren),
-    .addr      (twiddle_address),
-    .din       (twiddle_din),
-    .dout      (twiddle_dout),
-    .bist_en   (bist_en),
-    .bist_sel  (bist_sel[caorle_pkg::BIST_T]),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .clk         (clk_gated),
+    .test_enable (test_enable),
+    .men         (twiddle_men),
+    .wen         (twiddle_wen),
+    .ren         (twiddle_ren),
+    .addr        (twiddle_address),
+    .din         (twiddle_din),
+    .dout        (twiddle_dout),
+    .bist_en     (bist_en),
+    .bist_sel    (bist_sel[caorle_pkg::BIST_T]),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_din    (bist_din)
   );
 
   assign bist_dout_t = twiddle_dout;

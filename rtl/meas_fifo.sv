@@ -5,6 +5,7 @@ module meas_fifo (
   input  logic        clk,
   input  logic        entry_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // Loop processor side
   input  logic        push,
@@ -34,6 +35,7 @@ module meas_fifo (
   logic [4:0]  read_pointer_next;
   logic        read_high_next;
   logic        entry_write;
+  logic        word_clk;
 
   assign count          = write_pointer - commit_pointer;
   assign empty          = (write_pointer == commit_pointer);
@@ -113,17 +115,22 @@ module meas_fifo (
   end
 
   // Read word
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (fetch),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       word <= '0;
-    end else if (fetch) begin
-      if (!fetch_ready) begin
-        word <= caorle_pkg::MEAS_EMPTY_WORD;
-      end else if (read_high) begin
-        word <= entries[read_pointer[3:0]][63:32];
-      end else begin
-        word <= entries[read_pointer[3:0]][31:0];
-      end
+    end else if (!fetch_ready) begin
+      word <= caorle_pkg::MEAS_EMPTY_WORD;
+    end else if (read_high) begin
+      word <= entries[read_pointer[3:0]][63:32];
+    end else begin
+      word <= entries[read_pointer[3:0]][31:0];
     end
   end
 

@@ -6,6 +6,7 @@ module reg_file #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        datapath_in_reset,
 
   // SPI side (held words and toggles)
@@ -199,6 +200,12 @@ module reg_file #(
   // Next access
   logic [9:0]  next_address;
   logic        address_load;
+  logic [9:0]  next_txn_address;
+  logic        txn_address_load;
+  logic        wdata_load;
+  logic [31:0] next_rdata;
+  logic        rdata_load;
+  logic        tx_load;
   logic        next_t_window;
   logic        next_s_window;
   logic        next_meas;
@@ -218,6 +225,20 @@ module reg_file #(
   logic        acq_done;
   logic        bist_done_seen;
   logic        fetch_overtaken;
+
+  // Gated clocks
+  logic        cmd_clk;
+  logic        rx_clk;
+  logic        decode_clk;
+  logic        txn_address_clk;
+  logic        wdata_clk;
+  logic        rdata_clk;
+  logic        tx_clk;
+  logic        prn_clk;
+  logic        freq_clk;
+  logic        stage0_clk;
+  logic        stage1_clk;
+  logic        stage2_clk;
 
   // --------------------------------------------------------------------------
   // Handshake synchronisers and event detection
@@ -249,29 +270,56 @@ module reg_file #(
   assign frame_event = frame_sync ^ frame_seen;
   assign end_event   = cs_sync & ~cs_seen;
 
-  // The held words stay stable for at least 20 SPI periods after their
-  // toggle, so they are copied when the event is seen.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_seen   <= 1'b0;
       frame_seen <= 1'b0;
       cs_seen    <= 1'b1;
-      cmd_held   <= 12'd0;
-      rx_held    <= 32'd0;
       deadline   <= 8'd0;
     end else begin
       cmd_seen   <= cmd_sync;
       frame_seen <= frame_sync;
       cs_seen    <= cs_sync;
       if (cmd_event) begin
-        cmd_held <= cmd_word;
         deadline <= COMMAND_DEADLINE;
       end else if (frame_event) begin
-        rx_held  <= rx_word;
         deadline <= FRAME_DEADLINE;
       end else if (deadline != 8'd0) begin
         deadline <= deadline - 8'd1;
       end
+    end
+  end
+
+  // The held words stay stable for at least 20 SPI periods after their
+  // toggle, so they are copied when the event is seen. A command wins over
+  // a frame seen in the same cycle.
+  clock_gate u_cmd_gate (
+    .clk         (clk),
+    .enable      (cmd_event),
+    .test_enable (test_enable),
+    .gated_clk   (cmd_clk)
+  );
+
+  always_ff @(posedge cmd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_held <= 12'd0;
+    end else begin
+      cmd_held <= cmd_word;
+    end
+  end
+
+  clock_gate u_rx_gate (
+    .clk         (clk),
+    .enable      (frame_event & !cmd_event),
+    .test_enable (test_enable),
+    .gated_clk   (rx_clk)
+  );
+
+  always_ff @(posedge rx_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_held <= 32'd0;
+    end else begin
+      rx_held <= rx_word;
     end
   end
 
@@ -283,13 +331,18 @@ module reg_file #(
   // the issue step. access_address itself drives the memory windows and the
   // register writes.
   always_comb begin
-    next_address = cmd_held[9:0];
-    address_load = 1'b0;
+    next_address     = cmd_held[9:0];
+    address_load     = 1'b0;
+    next_txn_address = cmd_held[9:0];
+    txn_address_load = 1'b0;
     if (state == STATE_IDLE && frame_pending) begin
-      next_address = txn_address + {9'd0, txn_increment & !txn_write};
-      address_load = txn_active && !(txn_write && awaiting_command_end);
+      next_address     = txn_address + {9'd0, txn_increment & !txn_write};
+      address_load     = txn_active && !(txn_write && awaiting_command_end);
+      next_txn_address = txn_address + {9'd0, txn_increment};
+      txn_address_load = address_load;
     end else if (state == STATE_IDLE && cmd_pending && !(end_pending && end_first)) begin
-      address_load = !cmd_held[11];
+      address_load     = !cmd_held[11];
+      txn_address_load = 1'b1;
     end
   end
 
@@ -337,8 +390,16 @@ module reg_file #(
     next_select.bist_result = (next_address == ADDR_BIST_RESULT);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (address_load),
+    .test_enable (test_enable),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
+      access_address  <= 10'd0;
       access_t_window <= 1'b0;
       access_s_window <= 1'b0;
       access_meas     <= 1'b0;
@@ -347,7 +408,8 @@ module reg_file #(
       access_bad      <= 1'b0;
       read_select     <= '0;
       read_select.id  <= 1'b1;
-    end else if (address_load) begin
+    end else begin
+      access_address  <= next_address;
       access_t_window <= next_t_window;
       access_s_window <= next_s_window;
       access_meas     <= next_meas;
@@ -415,7 +477,6 @@ module reg_file #(
       txn_active           <= 1'b0;
       txn_write            <= 1'b0;
       txn_increment        <= 1'b0;
-      txn_address          <= 10'd0;
       awaiting_command_end <= 1'b0;
       held_meas            <= 1'b0;
       held_late            <= 1'b0;
@@ -427,13 +488,9 @@ module reg_file #(
       shifted_out_errors   <= 3'd0;
       shifted_out_late     <= 1'b0;
       access_errors        <= 3'd0;
-      access_address       <= 10'd0;
       access_write         <= 1'b0;
-      access_wdata         <= 32'd0;
-      access_rdata         <= 32'd0;
       access_is_fetch      <= 1'b0;
       access_is_meas       <= 1'b0;
-      tx_word              <= 32'd0;
       meas_fetch           <= 1'b0;
       meas_commit          <= 1'b0;
       meas_rollback        <= 1'b0;
@@ -469,11 +526,8 @@ module reg_file #(
             if (txn_active && txn_write) begin
               awaiting_command_end <= 1'b0;
               if (!awaiting_command_end) begin
-                access_address  <= txn_address;
                 access_write    <= 1'b1;
-                access_wdata    <= rx_held;
                 access_is_fetch <= 1'b0;
-                txn_address     <= txn_address + {9'd0, txn_increment};
                 state           <= STATE_ISSUE;
               end
             end else if (txn_active) begin
@@ -492,8 +546,6 @@ module reg_file #(
               held_meas       <= 1'b0;
               held_late       <= 1'b1;
               held_errors     <= 3'd0;
-              txn_address     <= txn_address + {9'd0, txn_increment};
-              access_address  <= txn_address + {9'd0, txn_increment};
               access_write    <= 1'b0;
               access_is_fetch <= 1'b1;
               state           <= STATE_ISSUE;
@@ -503,7 +555,6 @@ module reg_file #(
             txn_active           <= 1'b1;
             txn_write            <= cmd_held[11];
             txn_increment        <= cmd_held[10];
-            txn_address          <= cmd_held[9:0];
             awaiting_command_end <= 1'b1;
             held_meas            <= 1'b0;
             held_late            <= 1'b1;
@@ -513,7 +564,6 @@ module reg_file #(
             shifted_errors       <= 3'd0;
             meas_spoiled         <= 1'b0;
             if (!cmd_held[11]) begin
-              access_address  <= cmd_held[9:0];
               access_write    <= 1'b0;
               access_is_fetch <= 1'b1;
               state           <= STATE_ISSUE;
@@ -536,8 +586,7 @@ module reg_file #(
             fetch_overtaken <= 1'b0;
           end
           if (access_refused || access_bad || access_stage_refused) begin
-            access_rdata <= 32'd0;
-            state        <= STATE_DONE;
+            state <= STATE_DONE;
           end else if (access_t_window) begin
             t_req <= 1'b1;
             state <= STATE_WINDOW;
@@ -549,8 +598,7 @@ module reg_file #(
             access_is_meas <= 1'b1;
             state          <= STATE_MEAS;
           end else begin
-            access_rdata <= register_rdata;
-            state        <= STATE_DONE;
+            state <= STATE_DONE;
           end
         end
 
@@ -561,21 +609,18 @@ module reg_file #(
         STATE_WINDOW: begin
           if (t_req && (t_ack || t_refused)) begin
             t_req            <= 1'b0;
-            access_rdata     <= t_refused ? 32'd0 : t_rdata;
             access_errors[0] <= t_refused;
             state            <= STATE_DONE;
           end
           if (s_req && (s_ack || s_refused)) begin
-            s_req        <= 1'b0;
-            access_rdata <= s_refused ? 32'd0 : s_rdata;
-            state        <= STATE_DONE;
+            s_req <= 1'b0;
+            state <= STATE_DONE;
           end
         end
 
         STATE_DONE: begin
           if (access_is_fetch) begin
             if (deadline != 8'd0 && !fetch_overtaken) begin
-              tx_word     <= access_is_meas ? meas_word : access_rdata;
               held_meas   <= access_is_meas;
               held_late   <= 1'b0;
               held_errors <= access_errors;
@@ -590,6 +635,102 @@ module reg_file #(
           state <= STATE_IDLE;
         end
       endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Transaction words
+  // --------------------------------------------------------------------------
+  assign wdata_load = (state == STATE_IDLE) && frame_pending && txn_active && txn_write
+                    && !awaiting_command_end;
+  assign tx_load    = (state == STATE_DONE) && access_is_fetch && (deadline != 8'd0)
+                    && !fetch_overtaken;
+
+  // Read data
+  always_comb begin
+    next_rdata = register_rdata;
+    rdata_load = 1'b0;
+    case (state)
+      STATE_ISSUE: begin
+        if (access_refused || access_bad || access_stage_refused) begin
+          next_rdata = 32'd0;
+          rdata_load = 1'b1;
+        end else if (!access_t_window && !access_s_window && !(access_meas && !access_write)) begin
+          rdata_load = 1'b1;
+        end
+      end
+      STATE_WINDOW: begin
+        if (t_req && (t_ack || t_refused)) begin
+          next_rdata = t_refused ? 32'd0 : t_rdata;
+          rdata_load = 1'b1;
+        end
+        if (s_req && (s_ack || s_refused)) begin
+          next_rdata = s_refused ? 32'd0 : s_rdata;
+          rdata_load = 1'b1;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  clock_gate u_txn_address_gate (
+    .clk         (clk),
+    .enable      (txn_address_load),
+    .test_enable (test_enable),
+    .gated_clk   (txn_address_clk)
+  );
+
+  always_ff @(posedge txn_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      txn_address <= 10'd0;
+    end else begin
+      txn_address <= next_txn_address;
+    end
+  end
+
+  clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (wdata_load),
+    .test_enable (test_enable),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_wdata <= 32'd0;
+    end else begin
+      access_wdata <= rx_held;
+    end
+  end
+
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (rdata_load),
+    .test_enable (test_enable),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_rdata <= 32'd0;
+    end else begin
+      access_rdata <= next_rdata;
+    end
+  end
+
+  clock_gate u_tx_gate (
+    .clk         (clk),
+    .enable      (tx_load),
+    .test_enable (test_enable),
+    .gated_clk   (tx_clk)
+  );
+
+  always_ff @(posedge tx_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_word <= 32'd0;
+    end else begin
+      tx_word <= access_is_meas ? meas_word : access_rdata;
     end
   end
 
@@ -613,13 +754,8 @@ module reg_file #(
       bist_start    <= 1'b0;
       bist_invert   <= 1'b0;
       prn_write     <= 1'b0;
-      prn_state     <= 10'd0;
       start_write   <= 1'b0;
       start_slot    <= 3'd0;
-      capture_freq  <= 32'd0;
-      stage_word0   <= 32'd0;
-      stage_word1   <= 32'd0;
-      stage_word2   <= 32'd0;
       stage_slot    <= 3'd0;
       stage_channel <= 4'd0;
       stage_go      <= 1'b0;
@@ -650,13 +786,7 @@ module reg_file #(
             irq_mask <= access_wdata[3:0];
           end
           ADDR_ACQ_PRN: begin
-            if (!acq_busy) begin
-              prn_state <= access_wdata[9:0];
-            end
             prn_write <= 1'b1;
-          end
-          ADDR_ACQ_FREQ: begin
-            capture_freq <= access_wdata;
           end
           ADDR_ACQ_START: begin
             if (access_wdata[31]) begin
@@ -664,15 +794,6 @@ module reg_file #(
               start_write <= 1'b1;
               acq_done    <= acq_done & acq_busy;
             end
-          end
-          ADDR_STAGE0: begin
-            stage_word0 <= access_wdata;
-          end
-          ADDR_STAGE1: begin
-            stage_word1 <= access_wdata;
-          end
-          ADDR_STAGE2: begin
-            stage_word2 <= access_wdata;
           end
           ADDR_STAGE_CTRL: begin
             stage_slot    <= access_wdata[2:0];
@@ -688,6 +809,83 @@ module reg_file #(
         stage_go <= 1'b0;
         acq_done <= 1'b0;
       end
+    end
+  end
+
+  // Configuration words
+  clock_gate u_prn_gate (
+    .clk         (clk),
+    .enable      (register_write & (access_address == ADDR_ACQ_PRN) & !acq_busy),
+    .test_enable (test_enable),
+    .gated_clk   (prn_clk)
+  );
+
+  always_ff @(posedge prn_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prn_state <= 10'd0;
+    end else begin
+      prn_state <= access_wdata[9:0];
+    end
+  end
+
+  clock_gate u_freq_gate (
+    .clk         (clk),
+    .enable      (register_write & (access_address == ADDR_ACQ_FREQ)),
+    .test_enable (test_enable),
+    .gated_clk   (freq_clk)
+  );
+
+  always_ff @(posedge freq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_freq <= 32'd0;
+    end else begin
+      capture_freq <= access_wdata;
+    end
+  end
+
+  // Staged words
+  clock_gate u_stage0_gate (
+    .clk         (clk),
+    .enable      (register_write & (access_address == ADDR_STAGE0)),
+    .test_enable (test_enable),
+    .gated_clk   (stage0_clk)
+  );
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (register_write & (access_address == ADDR_STAGE1)),
+    .test_enable (test_enable),
+    .gated_clk   (stage1_clk)
+  );
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (register_write & (access_address == ADDR_STAGE2)),
+    .test_enable (test_enable),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_word0 <= 32'd0;
+    end else begin
+      stage_word0 <= access_wdata;
+    end
+  end
+
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_word1 <= 32'd0;
+    end else begin
+      stage_word1 <= access_wdata;
+    end
+  end
+
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_word2 <= 32'd0;
+    end else begin
+      stage_word2 <= access_wdata;
     end
   end
 

@@ -11,6 +11,7 @@ module sample_fifo (
   // Read side
   input  logic        read_clk,
   input  logic        read_rst_n,
+  input  logic        test_enable,
   output logic        read_valid,
   output logic [11:0] read_word,
   input  logic        read_pop
@@ -30,6 +31,7 @@ module sample_fifo (
   logic [3:0]  write_gray_sync;
   logic        empty;
   logic        load;
+  logic        load_clk;
 
   // --------------------------------------------------------------------------
   // Write side
@@ -81,19 +83,31 @@ module sample_fifo (
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
+      read_valid <= 1'b0;
+    end else if (load) begin
+      read_valid <= 1'b1;
+    end else if (read_pop) begin
+      read_valid <= 1'b0;
+    end
+  end
+
+  // Read pointer and word
+  clock_gate u_load_gate (
+    .clk         (read_clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
       read_binary <= 4'd0;
       read_gray   <= 4'd0;
-      read_valid  <= 1'b0;
       read_word   <= 12'd0;
     end else begin
-      if (load) begin
-        read_binary <= read_binary_next;
-        read_gray   <= read_binary_next ^ (read_binary_next >> 1);
-        read_word   <= storage[read_binary[2:0]];
-        read_valid  <= 1'b1;
-      end else if (read_pop) begin
-        read_valid  <= 1'b0;
-      end
+      read_binary <= read_binary_next;
+      read_gray   <= read_binary_next ^ (read_binary_next >> 1);
+      read_word   <= storage[read_binary[2:0]];
     end
   end
 

@@ -6,6 +6,7 @@ module slot_sequencer #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
 
   // Sample FIFO read side
   input  logic                    fifo_valid,
@@ -170,6 +171,21 @@ module slot_sequencer #(
   logic [2:0]              a_tag_bank;
   owner_t                  s_owner_issue;
 
+  // Gated clocks
+  logic                    stream_clk;
+  logic                    mix_clk;
+  logic                    boundary_clk;
+  logic                    swap_last_clk;
+  logic                    dump_index_clk;
+  logic                    header_clk;
+  logic                    config_clk;
+  logic                    config_send;
+  logic                    schedule_addr_clk;
+  logic                    schedule_din_clk;
+  logic                    host_rdata_clk;
+  logic                    sums_addr_clk;
+  logic                    sums_din_clk;
+
   assign pipeline_empty = !stream_valid && !mix_valid && !accumulate_valid;
   assign shift_now      = swap_pending && (dump_started || pipeline_empty);
   assign chain_shift    = shift_now;
@@ -195,32 +211,55 @@ module slot_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_valid     <= 1'b0;
-      stream_first     <= 1'b0;
-      stream_slot      <= '0;
-      stream_i         <= '0;
-      stream_q         <= '0;
       mix_valid        <= 1'b0;
       mix_first        <= 1'b0;
-      mix_i            <= '0;
-      mix_q            <= '0;
       accumulate_valid <= 1'b0;
       accumulate_first <= 1'b0;
     end else begin
-      stream_valid <= fifo_pop;
-      if (fifo_pop) begin
-        stream_first <= fifo_word[11];
-        stream_slot  <= fifo_word[10:8];
-        stream_i     <= fifo_word[7:4];
-        stream_q     <= fifo_word[3:0];
-      end
-      mix_valid <= stream_valid;
-      mix_first <= stream_valid && stream_first;
-      if (stream_valid) begin
-        mix_i <= stream_i;
-        mix_q <= stream_q;
-      end
+      stream_valid     <= fifo_pop;
+      mix_valid        <= stream_valid;
+      mix_first        <= stream_valid && stream_first;
       accumulate_valid <= mix_valid;
       accumulate_first <= mix_first;
+    end
+  end
+
+  // Sample words
+  clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (fifo_pop),
+    .test_enable (test_enable),
+    .gated_clk   (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_first <= 1'b0;
+      stream_slot  <= '0;
+      stream_i     <= '0;
+      stream_q     <= '0;
+    end else begin
+      stream_first <= fifo_word[11];
+      stream_slot  <= fifo_word[10:8];
+      stream_i     <= fifo_word[7:4];
+      stream_q     <= fifo_word[3:0];
+    end
+  end
+
+  clock_gate u_mix_gate (
+    .clk         (clk),
+    .enable      (stream_valid),
+    .test_enable (test_enable),
+    .gated_clk   (mix_clk)
+  );
+
+  always_ff @(posedge mix_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mix_i <= '0;
+      mix_q <= '0;
+    end else begin
+      mix_i <= stream_i;
+      mix_q <= stream_q;
     end
   end
 
@@ -235,37 +274,18 @@ module slot_sequencer #(
       swap_pending  <= 1'b0;
       hold_stream   <= 1'b0;
       dump_started  <= 1'b0;
-      dump_write    <= 1'b0;
-      dump_base     <= '0;
-      dump_index    <= '0;
       measuring     <= 1'b0;
       latency       <= '0;
-      swap_last     <= '0;
       swap_max      <= '0;
       visit_count   <= '0;
       lp_request    <= 1'b0;
-      lp_slot       <= '0;
-      lp_mask       <= '0;
-      lp_length     <= '0;
-      active_slot   <= '0;
-      active_length <= '0;
-      active_mask   <= '0;
     end else begin
       if (boundary) begin
         swap_pending  <= 1'b1;
         hold_stream   <= 1'b1;
         dump_started  <= 1'b0;
-        dump_index    <= '0;
-        dump_write    <= tracking;
-        dump_base     <= 8'(active_slot * DUMP_WORDS);
         measuring     <= 1'b1;
         latency       <= 8'd1;
-        lp_slot       <= active_slot;
-        lp_mask       <= active_mask;
-        lp_length     <= active_length;
-        active_slot   <= prefetch_slot;
-        active_length <= next_length;
-        active_mask   <= next_mask;
         if (prefetch_slot == 3'd0 && tracking) begin
           visit_count <= visit_count + 8'd1;
         end
@@ -276,7 +296,6 @@ module slot_sequencer #(
 
       if (shift_now) begin
         dump_started <= 1'b1;
-        dump_index   <= dump_index + 8'd1;
         if (dump_index == 8'(DUMP_WORDS - 1)) begin
           swap_pending <= 1'b0;
           lp_request   <= dump_write;
@@ -297,12 +316,74 @@ module slot_sequencer #(
         end
         if (latency_done) begin
           measuring <= 1'b0;
-          swap_last <= latency_total;
           if (latency_total > swap_max) begin
             swap_max <= latency_total;
           end
         end
       end
+    end
+  end
+
+  // Slot contexts
+  clock_gate u_boundary_gate (
+    .clk         (clk),
+    .enable      (boundary),
+    .test_enable (test_enable),
+    .gated_clk   (boundary_clk)
+  );
+
+  always_ff @(posedge boundary_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_write    <= 1'b0;
+      dump_base     <= '0;
+      lp_slot       <= '0;
+      lp_mask       <= '0;
+      lp_length     <= '0;
+      active_slot   <= '0;
+      active_length <= '0;
+      active_mask   <= '0;
+    end else begin
+      dump_write    <= tracking;
+      dump_base     <= 8'(active_slot * DUMP_WORDS);
+      lp_slot       <= active_slot;
+      lp_mask       <= active_mask;
+      lp_length     <= active_length;
+      active_slot   <= prefetch_slot;
+      active_length <= next_length;
+      active_mask   <= next_mask;
+    end
+  end
+
+  clock_gate u_swap_last_gate (
+    .clk         (clk),
+    .enable      (latency_done & !boundary),
+    .test_enable (test_enable),
+    .gated_clk   (swap_last_clk)
+  );
+
+  always_ff @(posedge swap_last_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_last <= '0;
+    end else begin
+      swap_last <= latency_total;
+    end
+  end
+
+  // Dump word count
+  clock_gate u_dump_index_gate (
+    .clk         (clk),
+    .enable      (boundary | shift_now),
+    .test_enable (test_enable),
+    .gated_clk   (dump_index_clk)
+  );
+
+  always_ff @(posedge dump_index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_index <= '0;
+    end else if (shift_now) begin
+      dump_index <= dump_index + 8'd1;
+    end else begin
+      dump_index <= '0;
     end
   end
 
@@ -332,9 +413,6 @@ module slot_sequencer #(
       read_channel   <= '0;
       read_word      <= '0;
       cfg_toggle     <= 1'b0;
-      cfg_slot       <= '0;
-      cfg_gain       <= '0;
-      cfg_length     <= '0;
     end else begin
       if (!running) begin
         if (seq_run) begin
@@ -387,10 +465,7 @@ module slot_sequencer #(
             end
           end
           PF_SEND: begin
-            if (cfg_ack_toggle_sync == cfg_toggle) begin
-              cfg_slot       <= prefetch_slot;
-              cfg_gain       <= next_gain;
-              cfg_length     <= next_length;
+            if (config_send) begin
               cfg_toggle     <= ~cfg_toggle;
               prefetch_state <= PF_READY;
             end
@@ -402,20 +477,52 @@ module slot_sequencer #(
     end
   end
 
+  // Slot configuration
+  assign config_send = running && !boundary && (seq_run || swap_pending || hold_stream)
+                    && (prefetch_state == PF_SEND) && (cfg_ack_toggle_sync == cfg_toggle);
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_send),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_slot   <= '0;
+      cfg_gain   <= '0;
+      cfg_length <= '0;
+    end else begin
+      cfg_slot   <= prefetch_slot;
+      cfg_gain   <= next_gain;
+      cfg_length <= next_length;
+    end
+  end
+
   // Headers of the prefetched slot
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      ((s_owner[2] == OWNER_SEQUENCER) & s_tag_header0[2]),
+    .test_enable (test_enable),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_gain   <= '0;
       next_length <= '0;
-      next_mask   <= '0;
-    end else if (s_owner[2] == OWNER_SEQUENCER) begin
-      if (s_tag_header0[2]) begin
-        next_gain   <= schedule_dout[23:20];
-        next_length <= schedule_dout[19:0];
-      end
-      if (s_tag_header1[2]) begin
-        next_mask <= schedule_dout[NUM_CHANNELS-1:0];
-      end
+    end else begin
+      next_gain   <= schedule_dout[23:20];
+      next_length <= schedule_dout[19:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_mask <= '0;
+    end else if ((s_owner[2] == OWNER_SEQUENCER) && s_tag_header1[2]) begin
+      next_mask <= schedule_dout[NUM_CHANNELS-1:0];
     end
   end
 
@@ -499,24 +606,49 @@ module slot_sequencer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      schedule_men  <= 1'b0;
-      schedule_wen  <= 1'b0;
-      schedule_ren  <= 1'b0;
-      schedule_addr <= '0;
-      schedule_din  <= '0;
+      schedule_men <= 1'b0;
+      schedule_wen <= 1'b0;
+      schedule_ren <= 1'b0;
     end else begin
       schedule_men <= sequencer_s_req || lp_s_grant || host_grant;
       schedule_wen <= !sequencer_s_req && ((lp_s_grant && lp_s_write) || (!lp_s_grant && host_grant && s_write));
       schedule_ren <= sequencer_s_req || (lp_s_grant && !lp_s_write) || (!lp_s_grant && host_grant && !s_write);
-      if (sequencer_s_req) begin
-        schedule_addr <= {prefetch_slot, read_index};
-      end else if (lp_s_grant) begin
-        schedule_addr <= lp_s_addr;
-        schedule_din  <= lp_s_wdata;
-      end else if (host_grant) begin
-        schedule_addr <= s_addr;
-        schedule_din  <= s_wdata;
-      end
+    end
+  end
+
+  clock_gate u_schedule_addr_gate (
+    .clk         (clk),
+    .enable      (sequencer_s_req | lp_s_grant | host_grant),
+    .test_enable (test_enable),
+    .gated_clk   (schedule_addr_clk)
+  );
+
+  always_ff @(posedge schedule_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      schedule_addr <= '0;
+    end else if (sequencer_s_req) begin
+      schedule_addr <= {prefetch_slot, read_index};
+    end else if (lp_s_grant) begin
+      schedule_addr <= lp_s_addr;
+    end else begin
+      schedule_addr <= s_addr;
+    end
+  end
+
+  clock_gate u_schedule_din_gate (
+    .clk         (clk),
+    .enable      (!sequencer_s_req & (lp_s_grant | host_grant)),
+    .test_enable (test_enable),
+    .gated_clk   (schedule_din_clk)
+  );
+
+  always_ff @(posedge schedule_din_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      schedule_din <= '0;
+    end else if (lp_s_grant) begin
+      schedule_din <= lp_s_wdata;
+    end else begin
+      schedule_din <= s_wdata;
     end
   end
 
@@ -554,7 +686,6 @@ module slot_sequencer #(
       host_inflight <= 1'b0;
       s_ack         <= 1'b0;
       s_refused     <= 1'b0;
-      s_rdata       <= '0;
     end else begin
       s_ack     <= 1'b0;
       s_refused <= 1'b0;
@@ -567,12 +698,26 @@ module slot_sequencer #(
         s_ack         <= s_write;
       end
       if (s_owner[2] == OWNER_HOST) begin
-        s_rdata <= schedule_dout;
-        s_ack   <= 1'b1;
+        s_ack <= 1'b1;
       end
       if (s_ack) begin
         host_inflight <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_host_rdata_gate (
+    .clk         (clk),
+    .enable      (s_owner[2] == OWNER_HOST),
+    .test_enable (test_enable),
+    .gated_clk   (host_rdata_clk)
+  );
+
+  always_ff @(posedge host_rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_rdata <= '0;
+    end else begin
+      s_rdata <= schedule_dout;
     end
   end
 
@@ -583,26 +728,52 @@ module slot_sequencer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sums_men      <= '0;
-      sums_wen      <= '0;
-      sums_ren      <= '0;
-      sums_addr     <= '0;
+      sums_men <= '0;
+      sums_wen <= '0;
+      sums_ren <= '0;
+    end else if (shift_now) begin
+      sums_men <= {2{dump_write}};
+      sums_wen <= {2{dump_write}};
+      sums_ren <= '0;
+    end else begin
+      sums_men <= {lp_a_grant && lp_a_bank, lp_a_grant && !lp_a_bank};
+      sums_wen <= '0;
+      sums_ren <= {lp_a_grant && lp_a_bank, lp_a_grant && !lp_a_bank};
+    end
+  end
+
+  clock_gate u_sums_addr_gate (
+    .clk         (clk),
+    .enable      (shift_now | lp_a_grant),
+    .test_enable (test_enable),
+    .gated_clk   (sums_addr_clk)
+  );
+
+  always_ff @(posedge sums_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sums_addr <= '0;
+    end else if (shift_now) begin
+      sums_addr <= dump_base + dump_index;
+    end else begin
+      sums_addr <= lp_a_addr;
+    end
+  end
+
+  // Dump words
+  clock_gate u_sums_din_gate (
+    .clk         (clk),
+    .enable      (shift_now),
+    .test_enable (test_enable),
+    .gated_clk   (sums_din_clk)
+  );
+
+  always_ff @(posedge sums_din_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sums_din_even <= '0;
       sums_din_odd  <= '0;
-    end else if (shift_now) begin
-      sums_men      <= {2{dump_write}};
-      sums_wen      <= {2{dump_write}};
-      sums_ren      <= '0;
-      sums_addr     <= dump_base + dump_index;
+    end else begin
       sums_din_even <= chain_head[47:0];
       sums_din_odd  <= chain_head[95:48];
-    end else begin
-      sums_men  <= {lp_a_grant && lp_a_bank, lp_a_grant && !lp_a_bank};
-      sums_wen  <= '0;
-      sums_ren  <= {lp_a_grant && lp_a_bank, lp_a_grant && !lp_a_bank};
-      if (lp_a_grant) begin
-        sums_addr <= lp_a_addr;
-      end
     end
   end
 

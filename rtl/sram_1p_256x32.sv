@@ -3,6 +3,7 @@
 // ============================================================================
 module sram_1p_256x32 (
   input  logic            clk,
+  input  logic            test_enable,
   input  logic            men,
   input  logic            wen,
   input  logic            ren,
@@ -24,6 +25,8 @@ module sram_1p_256x32 (
   logic [7:0]      bist_addr_q;
   logic [31:0]     bist_din_q;
   logic [31:0]     macro_dout;
+  logic            read_done;
+  logic            read_clk;
 
   // BIST bus register
   // The bus spans the die, so each wrapper retimes it next to its macro.
@@ -59,7 +62,23 @@ module sram_1p_256x32 (
 
   // Read data register
   // DOUT settles 6.6 to 6.9 ns after the edge at the slow corner, so it only feeds this flop.
+  // The macro changes DOUT only on a read, so the register loads only in the cycle after one.
   always_ff @(posedge clk) begin
+    if (bist_en_q) begin
+      read_done <= bist_men_q & bist_ren_q;
+    end else begin
+      read_done <= men & ren;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     dout <= macro_dout;
   end
 

@@ -6,6 +6,7 @@ module track_engine #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
   input  logic [NUM_CHANNELS-1:0] channel_clk,
   output logic [NUM_CHANNELS-1:0] channel_clock_enable,
   input  logic                    loop_clk,
@@ -145,6 +146,7 @@ module track_engine #(
   ) u_sequencer (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .test_enable          (test_enable),
     .fifo_valid           (fifo_valid),
     .fifo_word            (fifo_word),
     .fifo_pop             (fifo_pop),
@@ -280,6 +282,7 @@ module track_engine #(
     .clk            (clk),
     .entry_clk      (loop_clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .push           (meas_push),
     .push_entry     (meas_entry),
     .overflow_pulse (meas_overflow_pulse),
@@ -295,51 +298,54 @@ module track_engine #(
   // Memories
   // --------------------------------------------------------------------------
   sram_1p_256x32 u_schedule (
-    .clk       (clk),
-    .men       (schedule_men),
-    .wen       (schedule_wen),
-    .ren       (schedule_ren),
-    .addr      (schedule_addr),
-    .din       (schedule_din),
-    .dout      (schedule_dout),
-    .bist_en   (bist_en),
-    .bist_sel  (bist_sel[caorle_pkg::BIST_S]),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .men         (schedule_men),
+    .wen         (schedule_wen),
+    .ren         (schedule_ren),
+    .addr        (schedule_addr),
+    .din         (schedule_din),
+    .dout        (schedule_dout),
+    .bist_en     (bist_en),
+    .bist_sel    (bist_sel[caorle_pkg::BIST_S]),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_din    (bist_din)
   );
 
   sram_1p_256x48 u_a0 (
-    .clk       (clk),
-    .men       (sums_men[0]),
-    .wen       (sums_wen[0]),
-    .ren       (sums_ren[0]),
-    .addr      (sums_addr),
-    .din       (sums_din_even),
-    .dout      (sums_dout_even),
-    .bist_en   (bist_en),
-    .bist_sel  (bist_sel[caorle_pkg::BIST_A0]),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .men         (sums_men[0]),
+    .wen         (sums_wen[0]),
+    .ren         (sums_ren[0]),
+    .addr        (sums_addr),
+    .din         (sums_din_even),
+    .dout        (sums_dout_even),
+    .bist_en     (bist_en),
+    .bist_sel    (bist_sel[caorle_pkg::BIST_A0]),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_din    (bist_din)
   );
 
   sram_1p_256x48 u_a1 (
-    .clk       (clk),
-    .men       (sums_men[1]),
-    .wen       (sums_wen[1]),
-    .ren       (sums_ren[1]),
-    .addr      (sums_addr),
-    .din       (sums_din_odd),
-    .dout      (sums_dout_odd),
-    .bist_en   (bist_en),
-    .bist_sel  (bist_sel[caorle_pkg::BIST_A1]),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .men         (sums_men[1]),
+    .wen         (sums_wen[1]),
+    .ren         (sums_ren[1]),
+    .addr        (sums_addr),
+    .din         (sums_din_odd),
+    .dout        (sums_dout_odd),
+    .bist_en     (bist_en),
+    .bist_sel    (bist_sel[caorle_pkg::BIST_A1]),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_din    (bist_din)
   );
 
 endmodule

@@ -6,15 +6,17 @@ set -e
 cd "$(dirname "$0")/../../.."
 out=${BUILD:-build}/acq/unit
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $out
 
-printf '`verilator_config\nlint_off -file "%s/*"\n' "$sram" > $out/sram.vlt
+printf '`verilator_config\nlint_off -file "%s/*"\nlint_off -file "%s/*"\n' "$sram" "$cells" > $out/sram.vlt
 verilator --binary --timing -j 2 --timescale 1ns/1ps +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
   $out/sram.vlt \
   $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  rtl/caorle_pkg.sv rtl/gold_code.sv rtl/multiplier_16x16.sv rtl/butterfly.sv rtl/bank_xbar.sv \
+  $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v \
+  rtl/caorle_pkg.sv rtl/clock_gate.sv rtl/gold_code.sv rtl/multiplier_16x16.sv rtl/butterfly.sv rtl/bank_xbar.sv \
   rtl/twiddle_fold.sv rtl/acq_capture.sv rtl/peak_search.sv rtl/sram_2p_512x32.sv \
   rtl/sram_1p_512x64.sv rtl/sram_1p_256x32.sv rtl/fft_engine.sv \
   tests/unit/acquisition/acq_unit_tb.sv --top-module acq_unit_tb --Mdir $out/obj -o acq_unit > $out/build.log

@@ -5,19 +5,20 @@
 cd "$(dirname "$0")/../../.."
 out=${BUILD:-build}/track/unit
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-rtl="rtl/caorle_pkg.sv rtl/gold_code.sv rtl/sram_1p_256x32.sv rtl/sram_1p_256x48.sv
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+rtl="rtl/caorle_pkg.sv rtl/clock_gate.sv rtl/gold_code.sv rtl/sram_1p_256x32.sv rtl/sram_1p_256x48.sv
      rtl/track_channel.sv rtl/meas_fifo.sv rtl/loop_divider.sv rtl/loop_processor.sv
      rtl/slot_sequencer.sv rtl/track_engine.sv"
 models="$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v
-        $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+        $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
 mkdir -p $out
 status=0
 
 # Lint at every accepted size; only warnings in the unit's own files count
 for channels in 6 8 10; do
-  verilator --lint-only -Wall -GNUM_CHANNELS=$channels --top-module track_engine $rtl $models \
+  verilator --lint-only -Wall --timescale 1ns/1ps -GNUM_CHANNELS=$channels --top-module track_engine $rtl $models \
     > $out/lint_$channels.log 2>&1
-  own=$(grep -E '^%(Warning|Error)' $out/lint_$channels.log | grep -v "$sram" \
+  own=$(grep -E '^%(Warning|Error)' $out/lint_$channels.log | grep -v -e "$sram" -e "$cells" \
         | grep -v -E 'UNUSEDPARAM: rtl/caorle_pkg.sv|UNUSEDSIGNAL: rtl/sram_1p_256x' | grep -v '^%Error: Exiting')
   if [ -n "$own" ]; then
     echo "$own"
