@@ -1190,9 +1190,10 @@ buffers are smaller.
 12.5  Clock tree
 ================
 
-The core clock enters at the south centre. The unit clock gates are fixed side
-by side at the centre of the registers before the tree is built, and each
-gated sub-tree starts there. Each macro clock pin is scheduled early against
+The core clock enters at the south centre. The placer sets each unit clock
+gate beside its own registers, and each gated sub-tree starts there. The tree
+builder's dummy loads are not used, so every leaf buffer that drives registers
+alone is made sg13g2_buf_4. Each macro clock pin is scheduled early against
 its input registers within the 0.6 ns skew.
 
 The skew is measured as static timing treats a launch and capture pair. For

@@ -106,6 +106,14 @@ export MAX_ROUTING_LAYER = Metal5
 # at 200 um, and the tree needs 280 fewer hold cells.
 export CTS_CLUSTER_SIZE   = 8
 export CTS_BUF_DISTANCE   = 400
+
+# The tree builder's dummy loads (1,019 cells in run 19, 0.56 mW in idle)
+# balance leaf loads that the clock schedule balances again, and a leaf that
+# drives one keeps its buf_16, since only leaves of registers are made buf_4
+# (123 of them on the ungated tree in run 19). CTS_ARGS replaces the two
+# settings above, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE)
 export HOLD_SLACK_MARGIN  = 0.03
 export SETUP_SLACK_MARGIN = 0.0
 

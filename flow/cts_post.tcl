@@ -23,11 +23,13 @@ report_tree_state $report_dir/4_1_stock_tree.rpt
 # Clock schedule
 # ----------------------------------------------------------------------------
 # The acquisition sub-tree is the deepest, so every other sub-tree is delayed
-# to its mean. Early leaves are then padded to within 0.30 ns of the latest
+# to its mean. Early leaves are then padded to within 0.20 ns of the latest
 # register, and each SRAM is clocked 0.25 ns ahead of its input registers,
-# never more than 0.40 ns ahead of the latest register. Repair and routing
-# moved the arrivals by about 0.1 ns more (runs 9 and 15), which leaves the
-# skew under 0.6 ns. A buf_8 stage adds about 0.10 ns at the slow corner.
+# never more than 0.40 ns ahead of the latest register. The 5% derates on
+# about 3.4 ns of uncommon insertion add 0.34 ns, and repair and routing
+# moved the arrivals by about 0.1 ns more (run 19: 0.394 ns without derates
+# at a 0.30 ns floor), so the floor leaves the skew under 0.6 ns. A buf_8
+# stage adds about 0.10 ns at the slow corner.
 # Leaves are made buf_4 first: a buf_16 switches four times the energy, and
 # the leaves of the ungated tree run every cycle in idle.
 set stage_delay 0.10
@@ -36,8 +38,23 @@ resize_leaf_buffers sg13g2_buf_4
 balance_subtrees $stage_delay sg13g2_buf_8
 
 set latest [latest_register_arrival]
-pad_leaves [expr {$latest - 0.30}] $stage_delay sg13g2_buf_8
+pad_leaves [expr {$latest - 0.20}] $stage_delay sg13g2_buf_8
 schedule_srams 0.25 [expr {$latest - 0.40}] sg13g2_buf_8
+
+# In shift mode the test multiplexers hand clk_core to the sample and SPI
+# trees, which are much shallower than the core tree, and run 18 put their
+# port registers 1.6 ns before the mean of the port registers (1.2 ns
+# allowed). Delay is added on the multiplexers' test input only, so the
+# functional clocks keep their timing. It goes in ahead of routing, since
+# run 19 added it in the ECO stage, where the routed chains came out 0.06 ns
+# slower than estimated and left shift-mode hold short at the fast corner.
+set test_delay_stages 20
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match "*_clock_mux.u_cell" [$inst getName]]} continue
+  insert_delay [list [$inst findITerm A1]] $test_delay_stages sg13g2_buf_8
+  utl::info FLW 966 "$test_delay_stages delay stages ahead of [$inst getName]/A1"
+}
+estimate_parasitics -placement
 report_tree_state $report_dir/4_2_scheduled_tree.rpt
 
 # ----------------------------------------------------------------------------

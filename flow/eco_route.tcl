@@ -209,19 +209,6 @@ foreach pin [violating_pins max_capacitance slow $work_dir/capacitance_left.rpt]
   puts "eco: $pin buffered for its load"
 }
 
-# In shift mode the test multiplexers hand clk_core to the sample and SPI
-# trees, which are much shallower than the core tree, and run 18 put their
-# port registers 1.6 ns before the mean of the port registers (1.2 ns
-# allowed). Delay is added on the multiplexers' test input only, so the
-# functional clocks keep their timing, and hold repair below sees it.
-source [file join $flow_dir clock_schedule.tcl]
-set test_delay_stages 20
-foreach inst [$block getInsts] {
-  if {![string match "*_clock_mux.u_cell" [$inst getName]]} continue
-  insert_delay [list [$inst findITerm A1]] $test_delay_stages sg13g2_buf_8
-  puts "eco: $test_delay_stages delay stages ahead of [$inst getName]/A1"
-}
-
 # Routing the repaired nets cost up to 0.06 ns of setup slack against the
 # estimate, so setup is repaired with 0.10 ns to spare.
 repair_timing -setup -setup_margin 0.10 -skip_buffer_removal -verbose

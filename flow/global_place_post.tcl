@@ -4,7 +4,6 @@
 
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir scan_stitch.tcl]
-source [file join $flow_dir clock_gates.tcl]
 source [file join $flow_dir sram_pins.tcl]
 
 estimate_parasitics -placement
