@@ -120,14 +120,24 @@ SKEW         = SKEW_ODB=$(RESULTS)/6_final.odb SKEW_CORNER=$(1) SKEW_LIBS="$(cal
                SKEW_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef SKEW_REPORT=$(OWN_OUT)/skew_$(1).rpt \
                openroad -no_init -no_splash -exit scripts/clock_skew.tcl
 
-SIGNOFF_STEPS = signoff_run scan_final xcheck_final skew idle_ratio ir_maps
+# The steps that read nothing of the sign-off run go beside it, and those that
+# read its parasitics and drop maps follow it.
+SIGNOFF_BESIDE = scan_final xcheck_final idle_ratio
+SIGNOFF_AFTER  = skew ir_maps
+STEP_LOGS      = $(BUILD)/signoff-steps
 
 signoff: gds
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step failed"; }; \
+	@rm -rf $(STEP_LOGS); mkdir -p $(STEP_LOGS); \
+	for step in $(SIGNOFF_BESIDE); do \
+	  $(MAKE) --no-print-directory $$step > $(STEP_LOGS)/$$step.log 2>&1 || echo $$step >> $(STEP_LOGS)/failed; \
+	done & \
+	$(MAKE) --no-print-directory signoff_run || echo signoff_run >> $(STEP_LOGS)/failed; \
+	wait; \
+	for step in $(SIGNOFF_BESIDE); do cat $(STEP_LOGS)/$$step.log; done; \
+	for step in $(SIGNOFF_AFTER); do \
+	  $(MAKE) --no-print-directory $$step || echo $$step >> $(STEP_LOGS)/failed; \
 	done; \
-	test $$failed -eq 0
+	if [ -s $(STEP_LOGS)/failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(STEP_LOGS)/failed)"; exit 1; fi
 
 signoff_run:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(RESULTS) --record --out $(SIGNOFF_OUT)
