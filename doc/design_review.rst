@@ -175,12 +175,13 @@ severity, the fix now in the specification and the test or run that covers it.
        themselves, and 187 of them are delay buffers (2.30 mW) that pad the
        ungated sub-tree up to the gated sub-trees' insertion.
      - Serious
-     - Open. Run 19 measured 20.6% (14.66 of 71.08 mW), with the leaf
-       clock buffers made smaller. Idle must lose at least 2.9 mW more. The ungated sub-tree has to
-       run without delay padding (its registers clocked early, with hold cells
-       on their paths), and registers that hold through idle in the register
-       file, sequencer and memory wrappers have to move behind an enable or a
-       gate.
+     - Run 19 measured 20.6% (14.66 of 71.08 mW), with the leaf clock
+       buffers made smaller. A saving that comes off both windows must be at
+       least 4.70 mW to reach 15%. Registers that hold through idle in the
+       register file, sequencer, FIFOs, acquisition commands and 256-word
+       wrappers now have register gates (specification section 3.4), which
+       take 872 registers off the ungated clk_core tree (1,143 to 271 in
+       synthesis), and with them most of that tree's leaves and padding.
      - ``make idle_ratio`` on the next routed run, test=idle and test=workload
        windows, with the clock tree classes
    * - R3-2
@@ -193,10 +194,54 @@ severity, the fix now in the specification and the test or run that covers it.
        placement can therefore save at most 0.030 mW, 0.2% of the 13.5 mW idle
        limit.
      - Minor
-     - Open. Runs 18 and 19 were built with the gates fixed. Run 18 drew
-       0.04 mW in the gated tree in idle, its acquisition sub-tree came out
-       0.4 ns deeper and the skew with derates rose to 0.687 ns (0.576 ns in
-       run 15), so the fixed placement is to be removed. The clock tree
-       section no longer credits it with idle power.
+     - Runs 18 and 19 were built with the gates fixed. Run 18 drew 0.04 mW
+       in the gated tree in idle, its acquisition sub-tree came out 0.4 ns
+       deeper and the skew with derates rose to 0.687 ns (0.576 ns in run
+       15). The fixed placement was removed, and the placer sets each gate
+       beside its registers again (specification section 12.5).
      - Clock tree classes of the next routed run: cells above the gates that
        feed gates alone, and ``make skew`` at the slow corner
+   * - R4-1
+     - The register gates are credited with 683 registers at 6.5 uW each,
+       4.44 mW. The gated registers were clocked in the workload window too,
+       where their events are as rare, so the saving comes off both windows:
+       (14.66 - 4.44) / (71.08 - 4.44) is 15.3%, over 15%. A register's own
+       clock energy in the typical Liberty is about 4.2 uW, so with the 872
+       registers now gated the flops alone give 16.3%, and the pass rests on
+       the leaf buffers and padding below the gates.
+     - Serious
+     - The saving is stated against both windows (R3-1). The gated registers
+       take their share of the ungated tree with them, which run 19's classes
+       put at 7.7 mW for 1,143 registers. If the run still misses, the BIST
+       bus registers of S, A0 and A1 (164 registers) can take a gate opened
+       by ``bist_en`` or its registered copy, since the macro ignores that
+       bus while BIST is off.
+     - ``make idle_ratio`` on the next routed run, test=idle and
+       test=workload, with the clock tree classes
+   * - R4-2
+     - The leaf floor of 0.20 ns pads the ungated register leaves like any
+       other. An ungated leaf whose earliest register arrives 0.25 ns before
+       the latest register got no buffer at the 0.30 ns floor and gets one
+       buf_8 at 0.20 ns, which runs in every idle cycle (about 12 uW each, by
+       run 19's 187 padding buffers at 2.30 mW).
+     - Minor
+     - None in the flow yet. The ungated tree now holds 271 registers, so
+       few leaves are exposed, and the floor is kept for the skew. The count
+       of delay buffers on the ungated tree is read from the clock tree
+       classes.
+     - Clock tree classes of the next routed run against run 19, and
+       ``make skew`` at the slow corner
+
+The review of the register gates (R4) found no functional fault. It compared
+each gate's enable with the former load condition, including conditions met
+in the same cycle (a command with a frame, a boundary with a shift), reset and
+the first cycle after it, and checked that every new gate takes its test
+enable from ``scan_en``. The changed ``reg_file``, ``slot_sequencer``,
+``meas_fifo`` and 256-word wrappers were also run in lock step with their
+former versions on random inputs (Verilator, seeds 1 to 3, 300,000 to 400,000
+cycles each) with no mismatch, and the comparison failed on a deliberately
+wrong enable. That comparison is not part of the repository. A boundary
+together with the end of a swap latency count was never hit, and
+``sample_fifo`` and the acquisition command registers were read, not
+simulated. The stimulus was random, not legal SPI or sample traffic, and
+two-state only.
