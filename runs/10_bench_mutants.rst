@@ -175,7 +175,110 @@ earlier draws. Mutant 110 keeps every channel clocked through a swap, as before
 the idle gating. Both change only power, which the idle run measures and no
 bench check reads.
 
-5. Bench time
+5. Fourth draw
+--------------
+
+The register clock gates (specification 3.4) put 872 registers of the register
+file, the sequencer, the FIFOs, the acquisition commands and the 256-word
+wrappers behind gates whose enable is the former load condition of each group.
+Each enable is now written out as an expression of its own, so the draw
+changed. The draw on that RTL (commit deda7b5) ran with the tests of sections 3
+and 4::
+
+    PASS  mutants      2 of 2 items passed, 501 s
+
+It caught 28 of 30 mutants over all modules and 15 of 20 in control logic.
+Mutants 6 and 106 are new. Mutant 108, the BIST clock enable that section 4
+lists as 107, was set aside by the sign-off rule for RAM pins and scan mode and
+drawn again. The survivors are listed below with the section that answers them.
+
+=======  ================================================  ===============================
+Mutant   Place                                             Answer
+=======  ================================================  ===============================
+6        ``slot_sequencer.sv:511``, ``next_length``        new, changes no port (below)
+         never reset
+28       ``caorle_core.sv:182``, BIST request into the     section 3
+         loop processor's clock enable
+106      ``slot_sequencer.sv:481``, run and boundary       new, changes no port (below)
+         terms of the configuration gate enable stuck
+         at 1
+107      ``peak_search.sv:102``, ``list[43]`` stuck at 0   section 3 (mutant 106 there)
+109      ``reg_file.sv:288``, read deadline counter        section 3 (mutant 108 there)
+         decremented past zero
+110      ``sram_2p_512x32.sv:41``, BIST select of F3       section 3 (mutant 109 there)
+         port A stuck at 1
+111      ``slot_sequencer.sv:569``, swap term of the       power only (below)
+         channel clock enable stuck at 1
+=======  ================================================  ===============================
+
+``peak_search.sv``, ``sram_2p_512x32.sv`` and ``mbist.sv`` are unchanged since
+the third draw, so the reasons given for mutants 107 and 110 stand as written.
+In ``reg_file.sv`` the deadline counter, the fetch states and the condition on
+which the transmit word loads are unchanged, and that condition is now the
+enable of the transmit word's gate. The longest fetch is still the S read of
+specification 9, held 69 cycles after the command event against a deadline of
+80, so the reason for mutant 109 stands too.
+
+**Mutant 6.** ``next_length`` holds the length field of the first header word
+of the slot being prefetched. It is read by two loads only: ``cfg_length`` when
+the configuration is sent (state ``PF_SEND``) and ``active_length`` at a slot
+boundary (state ``PF_READY``). Every reset leaves the sequencer in ``PF_IDLE``,
+and a start reaches ``PF_SEND`` only through ``PF_READ``, whose first access
+(``read_index`` 0) reads that header word. ``PF_DRAIN`` waits until the read
+has left the three-stage read tag pipeline, and the header gate opens at the
+last stage. ``next_length`` is therefore loaded after every reset before it is
+read, and the value that it held before is never used. In shift mode it is one
+more scan flop. Only a chain unload directly after a reset could show the lost
+reset, and the scan check compares only the shifted pattern.
+
+**Mutant 106.** The mutant removes ``running``, ``!boundary`` and the run term
+from the enable of the configuration gate, so ``cfg_slot``, ``cfg_gain`` and
+``cfg_length`` also load in the cycles that these terms exclude. The sequencer
+is in ``PF_IDLE`` whenever ``running`` is 0, and a boundary needs ``PF_READY``,
+so the only such cycle is the one in which ``CTRL.seq_run`` is cleared while
+the sequencer waits in ``PF_SEND`` with the last configuration acknowledged.
+The stop takes precedence in that cycle, and ``cfg_toggle`` keeps its value.
+The sample side copies the held words only when its synchronised toggle
+differs from its acknowledge, and after its own reset it takes the toggle as it
+stands without a copy (specification 4.3). The toggle changes only in a cycle
+in which the held words load as well, or by a core datapath reset, which also
+resets the held words and the sample side. The extra load needs the
+acknowledge back at the core, so it falls after the sample side has copied the
+words of the last toggle, and the next start loads the words again in the
+cycle in which it toggles. The words that the mutant writes are never copied.
+Before the gates these loads sat in the ``PF_SEND`` branch of the state
+machine, behind its stop and boundary branches. The gate enable repeats those
+branches as terms, and a term stuck at 1 only adds loads.
+
+**Mutant 111.** The stuck term is the whole swap term, so the mutant clocks
+channel c in every cycle, not only through a swap as section 4 says of the
+same mutant (110 there). A channel's registers change only on a shadow write, a
+code step, a swap copy, a valid sample or a chain shift, and without a valid
+sample its mixer stage holds zeros, which add nothing to the sums. The extra
+edges therefore matter only in slots in which the channel is disabled, where it
+advances its stale context and adds the samples into its sums. The mutant also keeps the
+channel's sums-used bit set, so every swap dumps it. The sums go to the ending
+slot's words of a disabled channel, which the loop processor never reads, and
+zeros shift in from the channels above. A channel enabled in the next slot has
+its shadow context written and stepped in full, as without the mutant, and
+starts from zero sums. Which of its two code generators is active can differ,
+but each prefetch loads and steps whichever one is idle. Only power changes.
+
+Both new mutants were also applied by hand to a copy of the RTL, with a probe
+on the cycles in which each can differ, and the ten runs were repeated with
+every output pin traced. This used a Verilator build of the bench with the
+kit's SRAM and cell models and plain pad models. Every run passed, and the pin traces of both mutants equal those of
+the design. ``next_length`` was read 1,172 times (618 sends and 554
+boundaries), each after its load. No run clears ``seq_run`` in ``PF_SEND``, so
+none makes the extra load of mutant 106. A copy of the bench that cleared
+``seq_run`` in that cycle at four boundaries, and set it again after each
+stop, made the extra load four times. At the first, the held words changed from
+slot 1, gain 8 and length 384 to slot 2, gain 5 and length 448 with the toggle
+unchanged, and the pin trace again equals the design's. That copy is not kept,
+because it clears the bit from inside the design, where the bench's predictor
+cannot follow the stop.
+
+6. Bench time
 -------------
 
 The new checks lengthen the acquisition run by two captures and searches and
