@@ -61,9 +61,8 @@ route: global_route
 
 # Timing ECO on the routed database: repair at both corners on sign-off's
 # parasitics, then incremental routing on 8 threads. It reads the flow's
-# 5_3_fillcell.odb, which stays as the database before the ECO, and its
-# result 5_4_eco.odb takes the place of 5_route.odb, from which finishing
-# starts. The figures before and after are in reports/.../5_4_eco.rpt.
+# 5_3_fillcell.odb, which stays as the database before the ECO, and writes
+# 5_4_eco.odb. The figures before and after are in reports/.../5_4_eco.rpt.
 ECO_ODB   := $(RESULTS)/5_4_eco.odb
 ECO_CORES := 8
 
@@ -73,10 +72,24 @@ eco: route
 
 $(ECO_ODB): $(RESULTS)/5_3_fillcell.odb $(PROJECT)/flow/eco_route.tcl $(PROJECT)/flow/eco_extract.tcl
 	$(ORFS) NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	cp $(ECO_ODB) $(RESULTS)/5_route.odb
 	scripts/check_flow_logs $(LOGS)
 
-finish: eco
+# Delay cells at the endpoints that the ECO stage's routing left below the
+# hold margin, on sign-off's extraction. Its result 5_5_hold.odb takes the
+# place of 5_route.odb, from which finishing starts. The figures are in
+# reports/.../5_5_hold.rpt.
+HOLD_ODB := $(RESULTS)/5_5_hold.odb
+
+.PHONY: hold
+hold: eco
+	$(MAKE) --no-print-directory $(HOLD_ODB)
+
+$(HOLD_ODB): $(ECO_ODB) $(PROJECT)/flow/eco_hold.tcl $(PROJECT)/flow/eco_hold_pins.tcl
+	$(ORFS) NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(PROJECT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_hold run
+	cp $(HOLD_ODB) $(RESULTS)/5_route.odb
+	scripts/check_flow_logs $(LOGS)
+
+finish: hold
 	$(ORFS) NUM_CORES=8 finish
 	scripts/check_flow_logs $(LOGS)
 
