@@ -25,6 +25,12 @@ workload = "$power_run"
 from_ns  = "$power_from"
 to_ns    = "$power_to"
 
+# The kit's extra DRC rules are left out, as a release does above 10,000
+# cells: on run 19's GDS four of their six decks gave no marker in under an
+# hour, and the other two had not ended after two hours.
+[decks]
+extra_rules = false
+
 # Corners, with the pad views beside the kit's cells
 [[corner]]
 name      = "slow_1p08V_125C"
