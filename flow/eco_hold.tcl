@@ -83,10 +83,10 @@ source $::env(POST_TREE_SDC)
 set_propagated_clock [all_clocks]
 
 # insert_buffer stops on stale parasitics (EST-0104) unless they are estimated
-# first.
+# after the fillers, whose supply pins are connected, have been removed.
 global_route -start_incremental
-estimate_parasitics -placement
 remove_fillers
+estimate_parasitics -placement
 
 set placed_before {}
 foreach inst [$block getInsts] {
