@@ -124,10 +124,13 @@ from   = ["spi_cs_n"]
 to     = ["u_core.u_reg_file.u_cs_sync.stage1"]
 reason = "chip select from the host, two-stage synchroniser on clk_core"
 
+# The top bit of a Gray pointer equals the binary pointer's, and synthesis
+# keeps one register for both, named after the binary pointer.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_reg_file.irq_request", "u_core.u_reg_file.status_request",
-          "u_core.u_sample_fifo.read_gray", "u_core.u_sample_fifo.write_binary[3]",
+          "u_core.u_sample_fifo.read_gray", "u_core.u_sample_fifo.read_binary[3]",
+          "u_core.u_sample_fifo.write_binary[3]",
           "u_core.u_sample_fifo.write_gray", "u_core.u_sample_if.cfg_ack_toggle",
           "u_core.u_spi_slave.cmd_toggle", "u_core.u_spi_slave.frame_toggle",
           "u_core.u_tracking.u_sequencer.cfg_toggle"]
