@@ -74,18 +74,24 @@ $(ECO_ODB): $(RESULTS)/5_3_fillcell.odb $(PROJECT)/flow/eco_route.tcl $(PROJECT)
 	$(ORFS) NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	scripts/check_flow_logs $(LOGS)
 
-# Delay cells at the endpoints that the ECO stage's routing left below the
-# hold margin, on sign-off's extraction. Its result 5_5_hold.odb takes the
-# place of 5_route.odb, from which finishing starts. The figures are in
-# reports/.../5_5_hold.rpt.
-HOLD_ODB := $(RESULTS)/5_5_hold.odb
+# Clock leaf drivers over the slew limit at the typical corner are made one
+# size larger, then delay cells go in at the endpoints that are still below
+# the hold margin, both on sign-off's extraction. The result 5_6_hold.odb
+# takes the place of 5_route.odb, from which finishing starts. The figures
+# are in reports/.../5_5_clock.rpt and 5_6_hold.rpt.
+CLOCK_ODB := $(RESULTS)/5_5_clock.odb
+HOLD_ODB  := $(RESULTS)/5_6_hold.odb
 
 .PHONY: hold
 hold: eco
 	$(MAKE) --no-print-directory $(HOLD_ODB)
 
-$(HOLD_ODB): $(ECO_ODB) $(PROJECT)/flow/eco_hold.tcl $(PROJECT)/flow/eco_hold_pins.tcl
-	$(ORFS) NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(PROJECT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_hold run
+$(CLOCK_ODB): $(ECO_ODB) $(PROJECT)/flow/eco_clock.tcl $(PROJECT)/flow/eco_clock_pins.tcl
+	$(ORFS) NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(PROJECT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_5_clock run
+	scripts/check_flow_logs $(LOGS)
+
+$(HOLD_ODB): $(CLOCK_ODB) $(PROJECT)/flow/eco_hold.tcl $(PROJECT)/flow/eco_hold_pins.tcl
+	$(ORFS) NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(PROJECT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_hold run
 	cp $(HOLD_ODB) $(RESULTS)/5_route.odb
 	scripts/check_flow_logs $(LOGS)
 

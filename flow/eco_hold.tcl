@@ -6,14 +6,15 @@
 # its own buffers can take the margin back (run 21: 0.03 ns repaired, -0.001 ns
 # routed at an SRAM data pin at the fast corner). On the ECO's routed result,
 # every endpoint still below the margin on sign-off's extraction gets a delay
-# cell at its pin, and only the new nets are routed.
+# cell at its pin, and only the new nets are routed. It runs last, on the
+# clock slew patch's result.
 set flow_dir    [file dirname [file normalize [info script]]]
 set results_dir $::env(RESULTS_DIR)
 set report_dir  $::env(REPORTS_DIR)
 set work_dir    $::env(OBJECTS_DIR)/eco_hold
-set input_odb   $results_dir/5_4_eco.odb
-set hold_odb    $results_dir/5_5_hold.odb
-set report_file $report_dir/5_5_hold.rpt
+set input_odb   $results_dir/5_5_clock.odb
+set hold_odb    $results_dir/5_6_hold.odb
+set report_file $report_dir/5_6_hold.rpt
 file mkdir $work_dir
 file delete -force $hold_odb $report_file
 
@@ -158,14 +159,14 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental
 
-set drc_report $report_dir/5_5_hold_drc.rpt
+set drc_report $report_dir/5_6_hold_drc.rpt
 file delete -force $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   repair_antennas
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
-set antenna_nets [check_antennas -report_file $report_dir/5_5_hold_antennas.log]
+set antenna_nets [check_antennas -report_file $report_dir/5_6_hold_antennas.log]
 
 if {![file exists $drc_report]} { error "the router wrote no report ($drc_report)" }
 set stream [open $drc_report]

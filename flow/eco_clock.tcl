@@ -1,0 +1,203 @@
+# ============================================================================
+# eco_clock.tcl : clock leaf drivers sized to the slew limit
+# ============================================================================
+
+# The tree step makes every register leaf a buf_4, and the placer sets unit
+# and register gates beside their registers, so a few leaf nets came out long.
+# Run 22 read up to 276 ps of clock-pin slew at the typical corner (150 ps
+# allowed) on 34 pins. On the ECO's routed result, each driver of a clock pin
+# over the limit is made one size larger, and a buf_16 that is over gets a
+# second buf_16 at the centre of its slow pins. Hold is patched after this
+# stage, since the sizes move the arrivals slightly.
+set flow_dir    [file dirname [file normalize [info script]]]
+set results_dir $::env(RESULTS_DIR)
+set report_dir  $::env(REPORTS_DIR)
+set work_dir    $::env(OBJECTS_DIR)/eco_clock
+set input_odb   $results_dir/5_4_eco.odb
+set clock_odb   $results_dir/5_5_clock.odb
+set report_file $report_dir/5_5_clock.rpt
+set limit       0.14
+file mkdir $work_dir
+file delete -force $clock_odb $report_file
+
+proc note {text} {
+  puts "eco_clock: $text"
+  set stream [open $::report_file a]
+  puts $stream $text
+  close $stream
+}
+
+# Sign-off's extraction and the clock pins over the limit, in sessions of
+# their own
+proc slow_clock_pins {odb tag} {
+  set dir $::work_dir/$tag
+  file mkdir $dir
+  set ::env(ECO_EXTRACT_ODB)    $odb
+  set ::env(ECO_EXTRACT_DIR)    $dir
+  set ::env(ECO_CLOCK_ODB)      $odb
+  set ::env(ECO_CLOCK_SPEF_DIR) $dir
+  set ::env(ECO_CLOCK_PINS)     $dir/pins.txt
+  set ::env(ECO_CLOCK_SLEW)     $::limit
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $::flow_dir/eco_extract.tcl >& $dir/extract.log
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $::flow_dir/eco_clock_pins.tcl >& $dir/pins.log
+  set pins {}
+  set stream [open $dir/pins.txt]
+  while {[gets $stream line] >= 0} {
+    lappend pins $line
+  }
+  close $stream
+  return $pins
+}
+
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [lindex $pin 2])}]
+  }
+  return $worst
+}
+
+set before [slow_clock_pins $input_odb before]
+note "clock slew patch on $input_odb, limit $limit ns at the typical corner, parasitics: sign-off's extraction"
+note [format "%-36s %10s" "clock pins over the limit, before" [llength $before]]
+note [format "%-36s %10.4f" "worst clock pin slew, before" [worst_slew $before]]
+if {[llength $before] == 0} {
+  file copy -force $input_odb $clock_odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Libraries and database
+# ----------------------------------------------------------------------------
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $input_odb
+set block [ord::get_db_block]
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+source $::env(POST_TREE_SDC)
+set_propagated_clock [all_clocks]
+
+global_route -start_incremental
+remove_fillers
+estimate_parasitics -placement
+
+set placed_before {}
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers one size up, or a second buf_16
+# ----------------------------------------------------------------------------
+set slow_loads [dict create]
+foreach entry $before {
+  lassign $entry pin driver slew
+  dict lappend slow_loads $driver $pin
+}
+
+set next_size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set micron [$block getDbUnitsPerMicron]
+set resized 0
+set index 0
+dict for {driver pins} $slow_loads {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $next_size $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+    incr resized
+    puts "eco_clock: $driver $master to [dict get $next_size $master]"
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set location [list [expr {$sum_x / [llength $pins] / $micron}] [expr {$sum_y / [llength $pins] / $micron}]]
+  incr index
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] -location $location \
+    -buffer_name clock_slew_$index -net_name clock_slew_net_$index
+  [$block findNet clock_slew_net_$index] setSigType CLOCK
+  puts "eco_clock: buf_16 ahead of [llength $pins] pins of $driver ($master)"
+}
+
+# ----------------------------------------------------------------------------
+# Legalisation of the new and resized cells
+# ----------------------------------------------------------------------------
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} continue
+  if {[lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $state} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+set drc_report $report_dir/5_5_clock_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}
+set antenna_nets [check_antennas -report_file $report_dir/5_5_clock_antennas.log]
+
+if {![file exists $drc_report]} { error "the router wrote no report ($drc_report)" }
+set stream [open $drc_report]
+set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+
+# ----------------------------------------------------------------------------
+# Fillers, database and the figures after
+# ----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $clock_odb.partial
+file rename -force $clock_odb.partial $clock_odb
+
+set after [slow_clock_pins $clock_odb after]
+note [format "%-36s %10s" "drivers resized" $resized]
+note [format "%-36s %10s" "buf_16 added" $index]
+note [format "%-36s %10s" "nets touched" [dict size $touched]]
+note [format "%-36s %10s" "clock pins over the limit, after" [llength $after]]
+note [format "%-36s %10.4f" "worst clock pin slew, after" [worst_slew $after]]
+note [format "%-36s %10s" "antenna nets" $antenna_nets]
+note [format "%-36s %10s" "router violations" $drc_count]
+
+if {$drc_count > 0} {
+  error "detailed routing left $drc_count violations"
+}
