@@ -126,7 +126,11 @@ dict for {driver pins} $slow_loads {
   incr index
   insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] -location $location \
     -buffer_name clock_slew_$index -net_name clock_slew_net_$index
-  [$block findNet clock_slew_net_$index] setSigType CLOCK
+  # insert_buffer appends a number to the net name, so the new net is found
+  # from a load pin
+  set new_net [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
+  if {$new_net eq "NULL"} { error "no net on [lindex $pins 0] after insert_buffer" }
+  $new_net setSigType CLOCK
   puts "eco_clock: buf_16 ahead of [llength $pins] pins of $driver ($master)"
 }
 
