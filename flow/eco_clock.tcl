@@ -5,10 +5,10 @@
 # The tree step makes every register leaf a buf_4, and the placer sets unit
 # and register gates beside their registers, so a few leaf nets came out long.
 # Run 22 read up to 276 ps of clock-pin slew at the typical corner (150 ps
-# allowed) on 34 pins. On the ECO's routed result, each driver of a clock pin
-# over the limit is made one size larger, and a buf_16 that is over gets a
-# second buf_16 at the centre of its slow pins. Hold is patched after this
-# stage, since the sizes move the arrivals slightly.
+# allowed) on 34 pins. On the ECO's routed result, in up to three rounds, each
+# driver of a clock pin over the limit is made one size larger, and a buf_16
+# that is over gets a second buf_16 between itself and its slow pins. Hold is
+# patched after this stage, since the sizes move the arrivals slightly.
 set flow_dir    [file dirname [file normalize [info script]]]
 set results_dir $::env(RESULTS_DIR)
 set report_dir  $::env(REPORTS_DIR)
@@ -84,98 +84,120 @@ set ::clock_tree_built 1
 source $::env(POST_TREE_SDC)
 set_propagated_clock [all_clocks]
 
-global_route -start_incremental
 remove_fillers
-estimate_parasitics -placement
-
-set placed_before {}
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
 
 # ----------------------------------------------------------------------------
-# Drivers one size up, or a second buf_16
+# Rounds: drivers one size up, or a buf_16 between driver and pins
 # ----------------------------------------------------------------------------
-set slow_loads [dict create]
-foreach entry $before {
-  lassign $entry pin driver slew
-  dict lappend slow_loads $driver $pin
-}
-
+# A buf_4 or buf_8 driver over the limit is made one size larger. A buf_16, or
+# any other driver, that is over gets a buf_16 halfway between itself and the
+# centre of its slow pins, since its net is then too long for any one driver
+# (run 23: a buf_16 placed at a channel gate left the leaf itself at 0.153 ns).
+# Each round is routed, written and read again on sign-off's extraction, and
+# the stage stops after three rounds or when no pin is over the limit.
 set next_size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set micron [$block getDbUnitsPerMicron]
 set resized 0
 set index 0
-dict for {driver pins} $slow_loads {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $next_size $master]} {
-    $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
-    incr resized
-    puts "eco_clock: $driver $master to [dict get $next_size $master]"
-    continue
-  }
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set location [list [expr {$sum_x / [llength $pins] / $micron}] [expr {$sum_y / [llength $pins] / $micron}]]
-  incr index
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] -location $location \
-    -buffer_name clock_slew_$index -net_name clock_slew_net_$index
-  # insert_buffer appends a number to the net name, so the new net is found
-  # from a load pin
-  set new_net [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
-  if {$new_net eq "NULL"} { error "no net on [lindex $pins 0] after insert_buffer" }
-  $new_net setSigType CLOCK
-  puts "eco_clock: buf_16 ahead of [llength $pins] pins of $driver ($master)"
-}
-
-# ----------------------------------------------------------------------------
-# Legalisation of the new and resized cells
-# ----------------------------------------------------------------------------
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} continue
-  if {[lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Routing of the touched nets
-# ----------------------------------------------------------------------------
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $state} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
-
+set touched [dict create]
 set drc_report $report_dir/5_5_clock_drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
+set pins_now $before
+set rounds_run 0
+
+proc inst_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+for {set round 1} {$round <= 3 && [llength $pins_now] > 0} {incr round} {
+  set rounds_run $round
+  global_route -start_incremental
+  estimate_parasitics -placement
+  set placed_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [inst_state $inst]
+  }
+
+  set slow_loads [dict create]
+  foreach entry $pins_now {
+    lassign $entry pin driver slew
+    dict lappend slow_loads $driver $pin
+  }
+  dict for {driver pins} $slow_loads {
+    set driver_pin [sta::sta_to_db_pin [get_pins $driver]]
+    set inst [$driver_pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $next_size $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+      incr resized
+      puts "eco_clock: round $round, $driver $master to [dict get $next_size $master]"
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lassign [$driver_pin getAvgXY] found driver_x driver_y
+    set x [expr {($driver_x + $sum_x / [llength $pins]) / 2.0 / $micron}]
+    set y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0 / $micron}]
+    incr index
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name clock_slew_$index -net_name clock_slew_net_$index
+    # insert_buffer appends a number to the net name, so the new net is found
+    # from a load pin
+    set new_net [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
+    if {$new_net eq "NULL"} { error "no net on [lindex $pins 0] after insert_buffer" }
+    $new_net setSigType CLOCK
+    puts [format "eco_clock: round %d, buf_16 at (%.1f, %.1f) ahead of %d pins of %s (%s)" \
+      $round $x $y [llength $pins] $driver $master]
+  }
+
+  # Legalisation of the new and resized cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} continue
+    if {[lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Routing of the nets whose pins changed or moved
+  set round_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [inst_state $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set round_nets [$net getName] $net }
+    }
+  }
+  foreach net [dict values $round_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    dict set touched [$net getName] 1
+  }
+  global_route -end_incremental
+
+  file delete -force $drc_report
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  for {set repair 1} {$repair <= 3 && [check_antennas] > 0} {incr repair} {
+    repair_antennas
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  }
+
+  # The round's result, read again on sign-off's extraction
+  set round_odb $work_dir/round_$round.odb
+  write_db $round_odb
+  set pins_now [slow_clock_pins $round_odb round_$round]
+  note [format "%-36s %10s" "clock pins over the limit, round $round" [llength $pins_now]]
 }
 set antenna_nets [check_antennas -report_file $report_dir/5_5_clock_antennas.log]
 
@@ -196,6 +218,7 @@ file rename -force $clock_odb.partial $clock_odb
 set after [slow_clock_pins $clock_odb after]
 note [format "%-36s %10s" "drivers resized" $resized]
 note [format "%-36s %10s" "buf_16 added" $index]
+note [format "%-36s %10s" "rounds" $rounds_run]
 note [format "%-36s %10s" "nets touched" [dict size $touched]]
 note [format "%-36s %10s" "clock pins over the limit, after" [llength $after]]
 note [format "%-36s %10.4f" "worst clock pin slew, after" [worst_slew $after]]
