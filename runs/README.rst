@@ -196,3 +196,33 @@ flow's own constraints, and their records give the functional mode alone.
      - 0 router, deck not run
      - see record
      - ``19_eco_round.rst``
+   * - 20
+     - register gates on an intermediate RTL (probe)
+     - global route, stopped
+     - probe, not a result
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - row only
+   * - 21
+     - register clock gates (deda7b5), unit gates to the placer, 0.20 ns leaf floor, test clock delay in the tree step; ``make signoff`` at e4c5a00
+     - finished GDS, sign-off stopped for memory before drc and lvs
+     - +0.131 after the ECO stage
+     - 0.0
+     - -0.0006 fast (C1 A_DIN[21]); 895 hold cells
+     - 0
+     - 0 router, deck not run
+     - not read
+     - ``21_register_gates.rst``
+   * - 22
+     - run 21 through the hold patch stage, judged at 65c4ee0
+     - finished GDS, sign-off without the drc, lvs and record results (machine replaced)
+     - met in every mode
+     - 0.0
+     - met in every mode; 901 hold cells
+     - 0
+     - 0 router, deck result lost
+     - not read
+     - ``21_register_gates.rst``
