@@ -8,8 +8,9 @@ Each run that decided something is listed below, with its record beside this
 file. WNS and TNS are setup at the slow corner with 5% derates and the 3%
 setup uncertainty, from the flow's own estimate of placement parasitics with
 ideal clocks. Hold is read before any hold repair, so it is not a result.
-Runs 14, 15, 18 and 19 are read by ``signoff run`` on the routed database, with
-extracted parasitics and propagated clocks, in functional mode.
+Runs 14, 15, 18, 19, 21, 22, 23 and 25 are read by ``signoff run`` on the
+routed database, with extracted parasitics and propagated clocks, in
+functional mode; their hold column is the sign-off figure over every mode.
 Area is cell and macro area over the core. Runs 3 and 5 are read with the
 flow's own constraints, and their records give the functional mode alone.
 
@@ -226,3 +227,33 @@ flow's own constraints, and their records give the functional mode alone.
      - 0 router, deck result lost
      - not read
      - ``21_register_gates.rst``
+   * - 23
+     - ``make signoff`` from a clean clone at 2d80339 (clock slew stage mended at 6a443b6)
+     - complete sign-off, ``SIGNOFF FAIL`` (three stale pending rows, 12 clock pins at 196 ps)
+     - +0.179
+     - 0.0
+     - met in every mode; 960 hold cells
+     - 0
+     - 0 router, 0 markers
+     - 51.4%
+     - ``23_closure.rst``
+   * - 24
+     - run 23's placement, leaf floor 0.10 ns and SRAM lead 0.10 ns (probe)
+     - global route, stopped
+     - +0.143 (tree step estimate)
+     - 0.0
+     - not read (768 hold cells in the tree step)
+     - 0
+     - not routed
+     - not read
+     - ``23_closure.rst``
+   * - 25
+     - run 23's ECO database through the clock slew stage in rounds, hold patch, sign-off at 33f0de0
+     - complete sign-off, ``SIGNOFF OPEN`` (routing ``tool:`` row only)
+     - +0.179
+     - 0.0
+     - met in every mode (+0.030 shift fast); 937 hold cells
+     - 0
+     - 0 router, 0 markers
+     - 51.4%
+     - ``23_closure.rst``
