@@ -182,8 +182,11 @@ severity, the fix now in the specification and the test or run that covers it.
        wrappers now have register gates (specification section 3.4), which
        take 872 registers off the ungated clk_core tree (1,143 to 271 in
        synthesis), and with them most of that tree's leaves and padding.
-     - ``make idle_ratio`` on the next routed run, test=idle and test=workload
-       windows, with the clock tree classes
+       Runs 23 and 25 measured 10.0% (5.51 of 55.10 mW in run 25); the
+       ungated clk_core tree draws 3.41 mW in idle with 237 cells, 144 of
+       them delay buffers (run 19: 426 cells, 187 delay buffers).
+     - ``make idle_ratio`` on run 25, test=idle and test=workload windows,
+       with the clock tree classes (``runs/23_closure.rst``)
    * - R3-2
      - The nine unit clock gates are fixed side by side at the register centre
        so that no ungated trunk runs toward them. In run 15, where the placer
@@ -198,9 +201,12 @@ severity, the fix now in the specification and the test or run that covers it.
        in the gated tree in idle, its acquisition sub-tree came out 0.4 ns
        deeper and the skew with derates rose to 0.687 ns (0.576 ns in run
        15). The fixed placement was removed, and the placer sets each gate
-       beside its registers again (specification section 12.5).
-     - Clock tree classes of the next routed run: cells above the gates that
-       feed gates alone, and ``make skew`` at the slow corner
+       beside its registers again (specification section 12.5). In run 25
+       the gated tree draws 0.075 mW in idle, and the skew with derates is
+       set by pairs between the ungated register tree and the sequencer and
+       channel sub-trees, not by the acquisition tree (``runs/23_closure.rst``
+       section 4).
+     - Clock tree classes and ``make skew`` at the slow corner, run 25
    * - R4-1
      - The register gates are credited with 683 registers at 6.5 uW each,
        4.44 mW. The gated registers were clocked in the workload window too,
@@ -215,9 +221,11 @@ severity, the fix now in the specification and the test or run that covers it.
        put at 7.7 mW for 1,143 registers. If the run still misses, the BIST
        bus registers of S, A0 and A1 (164 registers) can take a gate opened
        by ``bist_en`` or its registered copy, since the macro ignores that
-       bus while BIST is off.
-     - ``make idle_ratio`` on the next routed run, test=idle and
-       test=workload, with the clock tree classes
+       bus while BIST is off. Run 25 passed at 10.0% (5.51 of 55.10 mW), so
+       that gate was not added. The workload fell with the idle (71.08 to
+       55.10 mW), as the review expected.
+     - ``make idle_ratio`` on run 25, test=idle and test=workload, with the
+       clock tree classes
    * - R4-2
      - The leaf floor of 0.20 ns pads the ungated register leaves like any
        other. An ungated leaf whose earliest register arrives 0.25 ns before
@@ -225,12 +233,15 @@ severity, the fix now in the specification and the test or run that covers it.
        buf_8 at 0.20 ns, which runs in every idle cycle (about 12 uW each, by
        run 19's 187 padding buffers at 2.30 mW).
      - Minor
-     - None in the flow yet. The ungated tree now holds 271 registers, so
-       few leaves are exposed, and the floor is kept for the skew. The count
-       of delay buffers on the ungated tree is read from the clock tree
-       classes.
-     - Clock tree classes of the next routed run against run 19, and
-       ``make skew`` at the slow corner
+     - None in the flow. The ungated tree now holds 271 registers, so few
+       leaves are exposed, and the floor is kept for the skew. Run 25's
+       clock tree classes give 144 delay buffers on the ungated clk_core
+       tree (run 19: 187), 40 of them the test clock delay chains, and the
+       whole ungated tree draws 3.41 mW in idle. A probe at a 0.10 ns floor
+       (run 24, ``runs/23_closure.rst`` section 4) added 1,536
+       padding buffers and moved the skew by 0.02 ns only.
+     - Clock tree classes of run 25 against run 19, and ``make skew`` at the
+       slow corner
 
 The review of the register gates (R4) found no functional fault. It compared
 each gate's enable with the former load condition, including conditions met

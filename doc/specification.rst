@@ -1185,7 +1185,10 @@ virus window's power, a margin of 17.7 mV to the 24 mV limit, and its worst
 point lies at registers of the peak search rather than at a clock buffer. The
 maps of run 15 (before the column straps) and run 19 are kept in ``runs/``.
 Part of the change comes from the lower power of run 19, whose leaf clock
-buffers are smaller.
+buffers are smaller. Run 25, with the register clock gates, dropped 5.32 mV on
+VDD and 4.29 mV on VSS, a margin of 18.7 mV; its worst point is again a buffer
+of the acquisition register tree, at (1351, 2197) um, and its maps are kept in
+``runs/`` as well.
 
 12.5  Clock tree
 ================
@@ -1193,7 +1196,10 @@ buffers are smaller.
 The core clock enters at the south centre. The placer sets each unit clock
 gate beside its own registers, and each gated sub-tree starts there. The tree
 builder's dummy loads are not used, so every leaf buffer that drives registers
-alone is made sg13g2_buf_4. Each macro clock pin is scheduled early against
+alone is made sg13g2_buf_4. After routing, a patch stage on sign-off's extraction makes
+each driver of a clock pin over 140 ps at the typical corner one size larger,
+or puts a second buf_16 halfway to its pins, in up to three rounds, against
+the 150 ps clock slew limit. Each macro clock pin is scheduled early against
 its input registers within the 0.6 ns skew.
 
 The skew is measured as static timing treats a launch and capture pair. For
