@@ -113,7 +113,8 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected 
 `signoff run --early` on the placed database, the floorplan and scan check
 (`scripts/check_floorplan`), the four-state reset check (`make xcheck`) and the scan shift
 simulation (`make scan`). `.ci/run` calls it, and it took 14 minutes (833 s) from a clean clone
-with an empty HOME on 15 cores, beside a flow run (commit 33f0de0, 7 passed, 0 failed).
+with an empty HOME on 15 cores, beside a flow run (commit 33f0de0, 7 passed, 0 failed), and 14
+minutes (817 s) at commit 3750cdf, whose later commits change only this README.
 
 `make signoff` rebuilds the chip to its finished GDS (`make gds`: flow; the ECO stage, the clock
 slew patch and the hold patch on the routed database, each on sign-off's extraction; finishing;
