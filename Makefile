@@ -26,7 +26,7 @@ SIGNOFF_CONFIG := signoff/caorle_chip.toml
 
 .PHONY: all synth floorplan global_place place cts global_route route finish gds early check timing picture layout_picture \
         ci ci_signoff unit clean_flow signoff signoff_run scan_final xcheck_final skew idle_ratio ir_maps \
-        ir_without_straps insertion release
+        ir_without_straps insertion clock_split release
 
 all: place
 
@@ -146,7 +146,7 @@ INSERTION    = INSERTION_ODB=$(RESULTS)/6_final.odb INSERTION_CORNER=$(1) INSERT
 # The steps that read nothing of the sign-off run go beside it, and those that
 # read its parasitics and drop maps follow it.
 SIGNOFF_BESIDE = scan_final xcheck_final idle_ratio
-SIGNOFF_AFTER  = skew ir_maps ir_without_straps insertion
+SIGNOFF_AFTER  = skew ir_maps ir_without_straps insertion clock_split
 STEP_LOGS      = $(BUILD)/signoff-steps
 
 signoff: gds
@@ -208,6 +208,23 @@ idle_ratio:
 	  openroad -no_init -no_splash -exit scripts/clock_classes.tcl
 	$(PYTHON) scripts/idle_ratio.py --idle $(BUILD)/signoff-idle --workload $(BUILD)/signoff-workload \
 	  --classes $(OWN_OUT)/clock_classes.tsv
+
+# Clock power by class and by sub-tree, in the idle and workload windows of
+# make idle_ratio, on sign-off's extraction, with slow-corner arrivals
+SPLIT = SPLIT_ODB=$(RESULTS)/6_final.odb SPLIT_LIBS="$(call corner_libs,$(1),$(2),$(3))" \
+        SPLIT_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef SPLIT_REPORT=$(OWN_OUT)/clock_split_$(4).tsv \
+        openroad -no_init -no_splash -exit scripts/clock_split.tcl
+clock_split:
+	mkdir -p $(OWN_OUT)
+	SPLIT_ACTIVITY=$(BUILD)/signoff-workload/activity/activity.tcl \
+	  $(call SPLIT,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C,workload) > $(OWN_OUT)/clock_split_workload.log 2>&1 & \
+	SPLIT_ACTIVITY=$(BUILD)/signoff-idle/activity/activity.tcl \
+	  $(call SPLIT,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C,idle) > $(OWN_OUT)/clock_split_idle.log 2>&1 & \
+	$(call SPLIT,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C,slow) > $(OWN_OUT)/clock_split_slow.log 2>&1 & \
+	status=0; for job in 1 2 3; do wait -n || status=1; done; \
+	tail -n 1 $(OWN_OUT)/clock_split_{workload,idle,slow}.log; exit $$status
+	$(PYTHON) scripts/clock_split.py --workload $(OWN_OUT)/clock_split_workload.tsv \
+	  --idle $(OWN_OUT)/clock_split_idle.tsv --slow $(OWN_OUT)/clock_split_slow.tsv | tee $(OWN_OUT)/clock_split.rst
 
 # Static drop maps at 1.25 times the virus power, each net on the 24 mV
 # scale and on a fixed scale of 0.5 mV steps to 10 mV with its worst point
