@@ -379,6 +379,73 @@ severity, the fix now in the specification and the test or run that covers it.
      - Note
      - They are removed, and the comments describe the trunk.
      - Flow diff of commit 97adeed
+   * - R6-1
+     - Leaf padding added on the global route's wires came after that step's
+       own timing repair, so raised capture leaves could miss hold and raised
+       launch leaves setup, the clock-gating checks of R5-3 included, until
+       the ECO on the routed database. Run 38 left the step at -0.170 ns.
+     - Serious
+     - The step repairs again after the padding, with an incremental global
+       route (run 40: -0.020 ns).
+     - Setup and hold at global route in runs 40 to 42, ``slack`` in every
+       mode on run 43
+   * - R6-2
+     - The closing rounds end after a fixed count, and the leaves still short
+       of their targets were only written to the log.
+     - Moderate
+     - The count of leaves more than 0.08 ns short goes into the tree and
+       global route reports.
+     - ``4_3_after_repair.rpt`` and ``5_1_global_route.rpt`` of run 43
+   * - R6-3
+     - Drift between the tree step's estimates and the global route is only
+       corrected upward, leaf by leaf, in buf_2 stages. A sub-tree that routes
+       late raises every leaf tied to it by a timed pair.
+     - Moderate
+     - None in the flow. The cost is in the power figures, which are judged
+       against their targets with these cells counted.
+     - ``make clock_split`` and ``make idle_ratio`` on run 43
+   * - R6-4
+     - Section 12.5 described release 1.0's padding, the margin was derived
+       nowhere and the probes had no record.
+     - Moderate
+     - Section 12.5 describes the partner padding and derives the margin,
+       and ``runs/32_clock_power.rst`` records runs 32 to 43.
+     - Section 12.5 against the flow diff
+   * - R6-5
+     - An SRAM is one node in the padding targets, held at its schedule's
+       floor, while ``make skew`` pairs each port's clock pin. The SRAMs are
+       scheduled once, after the targets.
+     - Minor
+     - None in the flow. Each port is still clocked with its input registers
+       (section 5.2), and the skew check reads every port's pairs.
+     - ``make skew`` at the slow corner on run 43
+   * - R6-6
+     - The SRAM clock delays and the test clock chains stay buf_8 stages on
+       the ungated tree and run in idle (run 31: 0.60 mW).
+     - Minor
+     - None in the flow. The ungated chain ahead of the root now carries part
+       of the SRAM delay, and the idle target is met without the change.
+     - ``sram_delay`` and ``test_chain`` rows of ``make clock_split``
+   * - R6-7
+     - The sub-tree padding chains stand on the gate drivers' pins, inside
+       the hub block of R5-10.
+     - Minor
+     - None in the flow. The chains are legalised with the rest and the
+       global route has no overflow.
+     - ``placement`` and ``routing`` on run 43, IR maps of run 43
+   * - R6-8
+     - The power split put the chain ahead of the ungated root under the pad,
+       so the ungated row of the sub-tree table missed it.
+     - Minor
+     - That chain belongs to the ungated tree, whose top is the chain's input.
+     - Sub-tree table of run 43
+   * - R6-9
+     - Five comments no longer matched the code (where delay goes, the delay
+       cell's 0.23 ns, the root chain's reach, the SRAM pairs and the energy
+       per ns).
+     - Note
+     - Corrected.
+     - Flow diff
 
 
 The review of the register gates (R4) found no functional fault. It compared
@@ -401,3 +468,12 @@ read gate equal to the nested pair and no other gate behind a gate. Its
 figures came from tree-step databases of runs 26 and 25 with a global route,
 not from sign-off. The top-level bench, routed stages, IR and idle power were
 not run by the review.
+
+The review of the partner padding (R6) read the requirements, the
+specification's clock, idle and memory sections and the change. Its figures
+came from a rerun of the pair query on run 31's final database and from the
+padding targets recomputed on run 31's sign-off arrivals, not from a flow
+run. It found the pairs equal to those that ``make skew`` reads, scan and
+reset pairs included, the gates' clock pins unmoved by the new padding, and
+shift-mode hold skew into the sample and SPI registers at 1.09 ns against
+1.03 ns in release 1.0.

@@ -1218,33 +1218,62 @@ then builds only the nets below the hub, so every sub-tree shares the pad and
 the trunk. The parts of the slow corner's insertion delay are listed below,
 from the estimate at global route of run 29.
 
-==========================  ===========  ================================================
-Part                        Delay (ns)   Cells
-==========================  ===========  ================================================
-Pad and board driver        0.44         clock pad
-Trunk                       0.73         five buf_16 stages, 1,218 um
-Hub and gate                0.28 to 0.38 hub buffer, clock gate or ungated root
-Sub-tree                    0.6 to 1.9   gate driver and repeaters, tree buffers
-Leaf padding                0 to 1.3     delay cells and buf_8 ahead of the leaf buffer
-==========================  ===========  ================================================
+==========================  ============  ================================================================================
+Part                        Delay (ns)    Cells
+==========================  ============  ================================================================================
+Pad and board driver        0.44          clock pad
+Trunk                       0.73          five buf_16 stages, 1,218 um
+Hub and gate                0.28 to 0.38  hub buffer, clock gate or ungated root
+Sub-tree                    0.6 to 1.9    gate driver and repeaters, tree buffers
+Padding                     0 to 1.3      delay cells ahead of sub-tree roots, delay cells and buf_2 ahead of leaf buffers
+==========================  ============  ================================================================================
 
 A clock gate is a size-1 cell, so each one drives its sub-tree through a
 buf_16 beside it, with a repeater every 400 um on the way to the sub-tree's
 root. The tree builder's dummy loads are not used, and every leaf buffer that
 drives registers alone is made sg13g2_buf_4. The sub-trees are not balanced
-against each other by the tree builder. The acquisition sub-tree (2,698 sinks)
-is the deepest, and every other leaf is padded ahead of its leaf buffer to
-within 0.20 ns of the latest register, in delay cells of about 0.6 and 0.25 ns
-and a last buf_8 stage, so that the leaf buffer keeps the registers' clock
-slew. A leaf whose driver also feeds other tree cells gets a leaf buffer of
-its own first. Each macro port is clocked with its input registers unless a
-read path needs it earlier (section 5.2). In shift mode the test multiplexers
-hand clk_core to the sample and SPI trees, and a buf_8 chain on each
-multiplexer's test input puts those registers 0.9 ns after the mean core
-register. After routing, a patch stage on sign-off's extraction makes each
-driver of a clock pin over 140 ps at the typical corner one size larger, or
-puts a second buf_16 halfway to its pins, in up to three rounds, against the
-150 ps clock slew limit.
+against each other by the tree builder.
+
+The skew target counts only sink pairs with a timing path between them, so a
+leaf is padded against its timed partners alone. These are the sinks that
+launch into its registers' data, scan or reset inputs, or that its registers
+launch into, as the skew check below finds them. The earliest register of
+each leaf is brought to within 0.15 ns of the latest register of any partner,
+and the targets are raised until every pair holds, since padding a leaf also
+raises its own latest register. An SRAM counts as one sink at its schedule's
+floor. What every leaf of a sub-tree needs goes once ahead of the sub-tree's
+root buffer (below the gate, or ahead of the ungated root), in delay cells of
+about 0.6 and 0.23 ns and buf_2 stages. The rest goes ahead of each leaf
+buffer and ends in a buf_2 stage, so that the leaf buffer keeps the
+registers' clock slew. A leaf whose driver also feeds other tree cells gets a
+leaf buffer of its own first. The acquisition sub-tree (2,687 registers, 1.85
+to 1.94 ns below its gate without padding) is the deepest, and only the leaves
+tied to it by chains of timed pairs are padded towards it.
+
+Repair and legalisation move the tree's cells, and the global route's wires
+on Metal4 and Metal5 differ from the placement estimate by up to 0.2 ns on the
+longer sub-tree nets. The targets are therefore read again after legalisation
+at the tree step and once more on the global route's wires, and every leaf
+more than 0.08 ns short is closed in buf_2 stages. A buf_2 stage (0.11 ns)
+overshoots by at most 0.055 ns, so a single overshoot starts no further round.
+The global route step repairs timing again after this padding.
+
+The margin comes from the skew target. At sign-off, derates less the
+common-path credit added 0.17 ns to the nominal skew of release 1.0's worst
+pair (0.466 against 0.292 ns). Of the 0.43 ns left, the closing threshold
+takes 0.08 ns and 0.10 ns is kept for the change from the global route to the
+routed extraction and the ECO. A margin of 0.15 ns leaves a further 0.10 ns.
+Each ns of delay costs about 93 uW in buf_8 stages at the typical corner on
+the ungated tree, 28 uW in buf_2 stages and 10 uW in 0.6 ns delay cells, so
+delay cells carry the long padding and buf_2 stages the fine steps.
+
+Each macro port is clocked with its input registers unless a read path needs
+it earlier (section 5.2). In shift mode the test multiplexers hand clk_core to
+the sample and SPI trees, and a buf_8 chain on each multiplexer's test input
+puts those registers 0.9 ns after the mean core register. After routing, a
+patch stage on sign-off's extraction makes each driver of a clock pin over
+140 ps at the typical corner one size larger, or puts a second buf_16 halfway
+to its pins, in up to three rounds, against the 150 ps clock slew limit.
 
 The skew is measured as static timing treats a launch and capture pair. For
 every pair of clk_core sinks (register and macro clock pins) that has a timing

@@ -4,7 +4,14 @@
 
 # The tree builder makes one sub-tree below the hub for the ungated registers
 # and one below every clock gate, and does not balance them against each
-# other. Delay is added here at the leaves and at the SRAM clock pins only.
+# other. Delay is added here ahead of sub-tree roots, at the leaves and at
+# the SRAM clock pins.
+
+# Parasitics that the padding steps read: placement estimates at the tree
+# step, the global route's wires after it
+if {![info exists ::clock_parasitics]} {
+  set ::clock_parasitics -placement
+}
 
 proc is_tree_buffer {inst} {
   return [regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} [[$inst getMaster] getName]]
@@ -374,24 +381,292 @@ proc location_of {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Leaf padding in delay cells. A chain of buf_8 stages ahead of a leaf's
-# registers costs a cell for every 0.10 ns, and the ungated tree's leaves
-# run in idle, so the delay goes in ahead of the leaf buffer instead, in
-# delay cells of about 0.6 and 0.25 ns and buf_8 stages for the rest. The
-# leaf buffer still drives the registers, so their clock slew is unchanged.
-proc pad_leaf_inputs {floor stages} {
-  foreach pass {0 1} {
+# ----------------------------------------------------------------------------
+# Padding targets from timed partners
+# ----------------------------------------------------------------------------
+# The skew target counts only sink pairs with a timing path between them,
+# found as make skew finds them, from the data, scan and reset inputs of a
+# sink back to their startpoints through enabled arcs. An SRAM is one node
+# here, where make skew pairs each port's clock pin apart. The pairs are found
+# once, as pairs of instance names (a register of the capturing leaf or an
+# SRAM, and the launching register or SRAM), since padding changes no path.
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc instance_of_pin {name} {
+  return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+
+proc timed_pairs {} {
+  set pairs {}
+  set captures {}
+  dict for {net iterms} [register_leaves] {
+    set pins {}
+    foreach iterm $iterms {
+      foreach other [[$iterm getInst] getITerms] {
+        if {$other ne $iterm && [$other isInputSignal] && [$other getNet] ne "NULL"} {
+          lappend pins [iterm_pin $other]
+        }
+      }
+    }
+    lappend captures [list [plain_name [[[lindex $iterms 0] getInst] getName]] $pins]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![string match "*CLK" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend pins [iterm_pin $iterm]
+      }
+    }
+    lappend captures [list [plain_name [$inst getName]] $pins]
+  }
+  foreach capture $captures {
+    lassign $capture name pins
+    if {![llength $pins]} {
+      continue
+    }
+    set starts {}
+    foreach start [get_fanin -to $pins -startpoints_only -flat -trace_arcs enabled] {
+      set start_name [get_full_name $start]
+      if {[string match "*/*CLK" $start_name]} {
+        lappend starts [plain_name [instance_of_pin $start_name]]
+      }
+    }
+    foreach start [lsort -unique $starts] {
+      lappend pairs [list $name $start]
+    }
+  }
+  utl::info FLW 974 "[llength $pairs] timed pairs of a leaf or SRAM and a launching sink"
+  return $pairs
+}
+
+# Each leaf is a node, and each SRAM another, held at its schedule's floor.
+# Each leaf's earliest register is padded to within the margin of the latest
+# register of any partner, and the targets are raised until they hold for
+# every pair, since padding a leaf also raises its own latest register. A
+# leaf with no timed partner outside itself gets no target. Returns
+# instance name -> target arrival of the earliest register of its leaf.
+proc partner_floors {pairs margin sram_floor {tolerance 0.05}} {
+  set node_of [dict create]
+  set latest  [dict create]
+  set spread  [dict create]
+  set fixed   [dict create]
+  set names   [dict create]
+  set index 0
+  dict for {net iterms} [register_leaves] {
+    set node leaf$index
+    incr index
+    set low 1e9
+    set high -1e9
+    foreach iterm $iterms {
+      set name [plain_name [[$iterm getInst] getName]]
+      dict set node_of $name $node
+      dict lappend names $node $name
+      set arrival [late_arrival $iterm]
+      set low  [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+    }
+    dict set latest $node $high
+    dict set spread $node [expr {$high - $low}]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set node sram:[plain_name [$inst getName]]
+    dict set node_of [plain_name [$inst getName]] $node
+    set high $sram_floor
+    foreach iterm [sram_clock_iterms $inst] {
+      set high [expr {max($high, [late_arrival $iterm])}]
+    }
+    dict set latest $node $high
+    dict set fixed $node 1
+  }
+
+  set partners [dict create]
+  foreach pair $pairs {
+    lassign $pair capture launch
+    if {![dict exists $node_of $capture] || ![dict exists $node_of $launch]} {
+      continue
+    }
+    set a [dict get $node_of $capture]
+    set b [dict get $node_of $launch]
+    if {$a ne $b} {
+      dict lappend partners $a $b
+      dict lappend partners $b $a
+    }
+  }
+  dict for {node others} $partners {
+    dict set partners $node [lsort -unique $others]
+  }
+
+  # Targets, raised until every pair holds
+  set final $latest
+  for {set round 0} {$round < 100} {incr round} {
+    set changed 0
+    dict for {node others} $partners {
+      if {[dict exists $fixed $node]} {
+        continue
+      }
+      set floor -1e9
+      foreach other $others {
+        set floor [expr {max($floor, [dict get $final $other] - $margin)}]
+      }
+      set reach [expr {max([dict get $latest $node], $floor + [dict get $spread $node])}]
+      if {$reach > [dict get $final $node] + 0.001} {
+        dict set final $node $reach
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  if {$changed} {
+    utl::error FLW 971 "leaf padding targets did not settle in 100 rounds"
+  }
+
+  set floors [dict create]
+  set targeted 0
+  set short 0
+  dict for {node others} $partners {
+    if {[dict exists $fixed $node]} {
+      continue
+    }
+    set floor -1e9
+    foreach other $others {
+      set floor [expr {max($floor, [dict get $final $other] - $margin)}]
+    }
+    foreach name [dict get $names $node] {
+      dict set floors $name $floor
+    }
+    incr targeted
+    if {$floor - ([dict get $latest $node] - [dict get $spread $node]) > $tolerance} {
+      incr short
+    }
+  }
+  set ::padding_short [list $short $tolerance]
+  utl::info FLW 972 [format "padding targets: %d leaves, %d with timed partners, %d more than %.2f ns short, settled in %d rounds" \
+    $index $targeted $short $tolerance [expr {$round + 1}]]
+  return $floors
+}
+
+# The gap of a leaf to its target: how far its earliest register is short
+proc leaf_gap {iterms floors} {
+  set gap -1e9
+  foreach iterm $iterms {
+    set name [plain_name [[$iterm getInst] getName]]
+    if {[dict exists $floors $name]} {
+      set gap [expr {max($gap, [dict get $floors $name] - [late_arrival $iterm])}]
+    }
+  }
+  return $gap
+}
+
+# A chain of delay cells for a gap: the delay cells first, and the last cell
+# of the list for the rest. The last cell is not forced where the aim allows
+# none.
+proc pad_chain {load gap stages at_least_one} {
+  set counts [dict create]
+  set last [lindex $stages end-1]
+  set last_delay [lindex $stages end]
+  set delay_gap [expr {$gap - $last_delay}]
+  foreach {cell delay} $stages {
+    if {$cell eq $last} {
+      set count [expr {int(round($gap / $delay))}]
+      if {$at_least_one} {
+        set count [expr {max(1, $count)}]
+      }
+    } else {
+      set count [expr {int($delay_gap / $delay)}]
+    }
+    if {$count <= 0} {
+      continue
+    }
+    insert_delay [list $load] $count $cell
+    set gap [expr {$gap - $count * $delay}]
+    set delay_gap [expr {$delay_gap - $count * $delay}]
+    dict incr counts $cell $count
+  }
+  return $counts
+}
+
+# The input pin at the top of a sink's sub-tree: the ungated root buffer's,
+# or that of the first buffer below a clock gate.
+proc subtree_root_pin {iterm} {
+  set top_pin ""
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match "clock_free_root*" [$inst getName]]} {
+      return [$inst findITerm A]
+    }
+    if {![is_tree_buffer $inst]} {
+      if {[[$inst getMaster] isSequential]} {
+        return $top_pin
+      }
+      return ""
+    }
+    set top_pin [$inst findITerm A]
+    set net [$top_pin getNet]
+  }
+}
+
+# Sub-tree padding. What every leaf of a sub-tree needs goes once at its
+# top, ahead of its root buffer, where one chain serves all its leaves, in
+# place of one chain at each leaf. It aims 0.10 ns short of the leaf that
+# needs least, and the leaves close the rest. The ungated root's chain also
+# moves the SRAM clocks and test multiplexer inputs below it, which are
+# scheduled afterwards.
+proc pad_subtree_roots {floors stages} {
+  set need [dict create]
+  dict for {net iterms} [register_leaves] {
+    set top [subtree_root_pin [lindex $iterms 0]]
+    if {$top eq ""} {
+      continue
+    }
+    set gap [leaf_gap $iterms $floors]
+    if {![dict exists $need $top] || $gap < [dict get $need $top]} {
+      dict set need $top $gap
+    }
+  }
+  set counts [dict create]
+  set padded 0
+  dict for {top gap} $need {
+    set gap [expr {$gap - 0.10}]
+    if {$gap < 0.20} {
+      continue
+    }
+    dict for {cell count} [pad_chain $top $gap $stages 0] {
+      dict incr counts $cell $count
+    }
+    incr padded
+  }
+  estimate_parasitics -placement
+  utl::info FLW 973 "sub-tree padding: $padded of [dict size $need] sub-trees, $counts"
+}
+
+# Leaf padding in delay cells, ahead of the leaf buffer, in delay cells of
+# about 0.6 and 0.23 ns and buf_2 stages for the rest. The leaf
+# buffer still drives the registers, so their clock slew is unchanged. Each
+# leaf's target comes from its timed partners (partner_floors).
+proc pad_leaf_inputs {floors stages {passes {0 1}} {threshold 0.05}} {
+  foreach pass $passes {
     set counts [dict create]
     dict for {net iterms} [register_leaves] {
-      set earliest 1e9
-      foreach iterm $iterms {
-        set earliest [expr {min($earliest, [late_arrival $iterm])}]
-      }
       # The first pass aims 0.10 ns short, since a delay cell's slow edge
-      # also slows the stage after it, and the second closes on the floor
-      # in buf_8 stages.
-      set gap [expr {$floor - $earliest - ($pass == 0 ? 0.10 : 0.0)}]
-      if {$gap <= 0.05} {
+      # also slows the stage after it, and the second closes on the target
+      # in small buffer stages.
+      set gap [expr {[leaf_gap $iterms $floors] - ($pass == 0 ? 0.10 : 0.0)}]
+      if {$gap <= $threshold} {
         continue
       }
       # A driver that also feeds other tree cells would delay them too, so
@@ -407,29 +682,14 @@ proc pad_leaf_inputs {floor stages} {
         $net setSigType CLOCK
         set load [[[$net getFirstOutput] getInst] findITerm A]
       }
-      # The last stage, next to the leaf buffer, is always a buf_8, so no
-      # delay cell drives a buffer's input with its slow edge.
-      set last [lindex $stages end-1]
-      set last_delay [lindex $stages end]
-      set delay_gap [expr {$gap - $last_delay}]
-      foreach {cell delay} $stages {
-        if {$cell eq $last} {
-          set count [expr {max(1, int(round($gap / $delay)))}]
-        } elseif {$pass == 1} {
-          continue
-        } else {
-          set count [expr {int($delay_gap / $delay)}]
-        }
-        if {$count <= 0} {
-          continue
-        }
-        insert_delay [list $load] $count $cell
-        set gap [expr {$gap - $count * $delay}]
-        set delay_gap [expr {$delay_gap - $count * $delay}]
+      # The last stage, next to the leaf buffer, is always a buffer, so no
+      # delay cell drives the leaf buffer's input with its slow edge.
+      set stage_list [expr {$pass == 1 ? [lrange $stages end-1 end] : $stages}]
+      dict for {cell count} [pad_chain $load $gap $stage_list 1] {
         dict incr counts $cell $count
       }
     }
-    estimate_parasitics -placement
+    estimate_parasitics $::clock_parasitics
     utl::info FLW 969 "leaf padding pass $pass: $counts"
   }
 }

@@ -124,6 +124,9 @@ export SETUP_SLACK_MARGIN = 0.0
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
 export CLOCK_HUB   = 1432 1310
 export CLOCK_HALO  = $(MACRO_PLACE_HALO)
+# Each leaf is padded to within this window (ns) of its timed partners'
+# latest register (flow/cts_post.tcl).
+export CLOCK_PADDING_MARGIN = 0.15
 
 # ----------------------------------------------------------------------------
 # Clock tree, post-tree repair and global routing

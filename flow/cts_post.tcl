@@ -25,19 +25,45 @@ report_tree_state $report_dir/4_1_stock_tree.rpt
 # Every sub-tree starts at the hub (clock_trunk.tcl). Leaves are made buf_4
 # first: a buf_16 switches four times the energy, and the leaves of the
 # ungated tree run every cycle in idle. Each gate then gets a buf_16 driver
-# and repeaters to its sub-tree's root. Early leaves are padded to within
-# 0.20 ns of the latest register, and each SRAM port is clocked with its
-# input registers unless a read path needs it earlier (0.30 ns margin at
-# this estimate, never more than 0.40 ns ahead of the latest register). A
-# buf_8 stage adds about 0.10 ns at the slow corner.
+# and repeaters to its sub-tree's root.
+#
+# Padding targets come from timed partners: each leaf's earliest register
+# is brought to within CLOCK_PADDING_MARGIN (0.15 ns, derived in the
+# specification's clock tree section) of the latest register of any sink
+# that it exchanges a timing path with (partner_floors). What all leaves of
+# a sub-tree need goes once ahead of its root buffer, in delay cells, and
+# the leaves close the rest. buf_2 stages make the fine steps. On the
+# ungated tree at the typical corner, each ns of delay costs about 93 uW in
+# buf_8 stages, 28 uW in buf_2 stages and 10 uW in 0.6 ns delay cells (run
+# 31 and run 34 power tables).
+#
+# Each SRAM port is clocked with its input registers unless a read path
+# needs it earlier (0.30 ns margin at this estimate, never more than 0.40 ns
+# ahead of the latest register). A buf_8 stage adds about 0.10 ns at the
+# slow corner.
 set stage_delay 0.10
+set ::padding_margin $::env(CLOCK_PADDING_MARGIN)
 split_wide_clock_nets 8 sg13g2_buf_16
 resize_leaf_buffers sg13g2_buf_4
 drive_gate_outputs sg13g2_buf_16 400.0
 report_tree_state $report_dir/4_1_driven_tree.rpt
 
 set latest [latest_register_arrival]
-pad_leaf_inputs [expr {$latest - 0.20}] {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_8 0.10}
+set padding_stages {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_2 0.11}
+set pairs  [timed_pairs]
+set floors [partner_floors $pairs $::padding_margin [expr {$latest - 0.40}]]
+pad_subtree_roots $floors $padding_stages
+pad_leaf_inputs $floors $padding_stages
+# A stage can land later than its estimate, which raises what the leaf's
+# partners need. The targets are read again from the padded tree and the
+# leaves still short are closed in buf_2 stages. Only a leaf more than
+# 0.08 ns short is padded again: a buf_2 stage of 0.11 ns overshoots by at
+# most 0.055 ns, so one stage's overshoot alone starts no further round.
+for {set round 0} {$round < 4} {incr round} {
+  set floors [partner_floors $pairs $::padding_margin [expr {$latest - 0.40}] 0.08]
+  pad_leaf_inputs $floors $padding_stages {1} 0.08
+}
+partner_floors $pairs $::padding_margin [expr {$latest - 0.40}] 0.08
 schedule_srams_by_need 0.30 [expr {$latest - 0.40}] sg13g2_buf_8
 
 # In shift mode the test multiplexers hand clk_core to the sample and SPI
@@ -82,6 +108,18 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# Repair and legalisation move the tree's cells, and leaves came
+# out up to 0.16 ns short of their targets afterwards (run 34: 149 leaves more than
+# 0.08 ns). The targets are read again and those leaves closed.
+for {set round 0} {$round < 3} {incr round} {
+  set floors [partner_floors $pairs $::padding_margin [expr {$latest - 0.40}] 0.08]
+  pad_leaf_inputs $floors $padding_stages {1} 0.08
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+partner_floors $pairs $::padding_margin [expr {$latest - 0.40}] 0.08
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
@@ -91,4 +129,5 @@ set hold_cells [llength [get_cells -quiet hold*]]
 set stream [open $report_dir/4_3_after_repair.rpt a]
 puts $stream "cells added by repair $added"
 puts $stream "hold cells            $hold_cells"
+puts $stream "leaves short of their padding target by more than [lindex $::padding_short 1] ns: [lindex $::padding_short 0]"
 close $stream

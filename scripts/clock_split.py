@@ -117,8 +117,8 @@ def main():
     for name, row in slow.items():
         if row["class"] == "gate":
             tops[row["root"]] = row["arrival"]
-        if row["class"] == "hub" and row["root"] == "free":
-            tops["free"] = row["arrival"]
+        if row["class"] in ("hub", "subtree_padding") and row["root"] == "free" and row["arrival"] is not None:
+            tops["free"] = row["arrival"] if "free" not in tops else min(tops["free"], row["arrival"])
     for name, row in work.items():
         root = row["root"]
         if not (root.startswith("gate:") or root == "free"):
@@ -166,7 +166,7 @@ def main():
                    f"     - {e['reg_w'] * 1e3:.3f} / {e['reg_i'] * 1e3:.3f}")
     out.append("")
     out.append(f"Without its padding, the latest register (slow corner) is in {floor_root.replace('gate:', '')}, "
-               f"at {subtrees[floor_root]['bare']:.3f} ns: that sub-tree sets the padding floor.")
+               f"at {subtrees[floor_root]['bare']:.3f} ns: that sub-tree is the deepest, and its timed partners are padded towards it.")
     print("\n".join(out))
 
 

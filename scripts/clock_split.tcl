@@ -186,6 +186,8 @@ dict for {name row} $rows {
     } elseif {[string match "clock_delay*" $name] || [string match "*dlygate*" $master]} {
         set class [chain_end $inst]
         if {$class eq "" || $class eq "fanout"} { set class padding_other }
+        # the chain ahead of the ungated root belongs to the ungated tree
+        if {$class eq "subtree_padding" && $root eq "pad:u_pad_clk_core"} { set root free }
     } elseif {[drives_only_sinks $inst]} {
         set class leaf_buffer
     } else {

@@ -1,0 +1,160 @@
+.. ============================================================================
+.. 32_clock_power.rst : clock power split and partner padding, runs 32 to 43
+.. ============================================================================
+
+######################################
+Runs 32 to 43: Clock Power and Padding
+######################################
+
+Release 1.0 (run 31) met the 0.6 ns skew target with a common clock trunk,
+and paid for it in clock power: 28.8 mW of the 73.2 mW workload, and an idle
+standard-cell power of 6.91 mW. These runs find where that power goes and win
+it back without giving back the skew.
+
+1  Where the clock power goes
+=============================
+
+``make clock_split`` walks the clock network from the clock pads and the test
+multiplexers and gives every cell a sub-tree and a class. Its power comes from
+sign-off's own engine and activity files (the workload and idle windows of
+``make idle_ratio``) at the typical corner, on sign-off's extraction. Tree
+cells take the activity of their sub-tree's top, which is what a simulation
+of the same tree gives. On run 31 the clock network sums to 28.83 mW against
+sign-off's ``clock_power_mw`` of 28.81 mW. The table below lists run 31 by
+class.
+
+==========================  ======  ===============  ============
+Class                       Cells   Workload (mW)    Idle (mW)
+==========================  ======  ===============  ============
+Pad and trunk               1 + 5   0.16             0.16
+Hub buffers and root        7       0.20             0.20
+Clock gates                 41      0.10             0.08
+Gate drivers, repeaters     70      0.22             0.01
+Tree buffers                442     7.74             0.88
+Leaf buffers                1,525   7.26             0.58
+Leaf padding                4,235   11.78            2.47
+SRAM clock delays           106     1.12             0.43
+Test clock chains           17      0.18             0.18
+Sample and SPI trees        57      0.08             0.07
+Clock network               6,510   28.83            5.05
+Registers (whole cell)      8,727   23.52            1.47
+==========================  ======  ===============  ============
+
+The leaf padding is the largest single class, 41% of the workload clock power
+and half of the idle clock power. The sub-trees below are run 31's largest,
+at the slow corner on sign-off's extraction. Depth is the latest register's
+arrival less the arrival at the sub-tree's top (the gate's clock pin, or the
+ungated root), with and without the padding on its path.
+
+==========================  =========  ===========  ===========  ========  ===================
+Sub-tree                    Registers  Depth (ns)   Without      Padding   Padding W / idle
+                                                    padding      cells     (mW)
+==========================  =========  ===========  ===========  ========  ===================
+acquisition gate            2,687      1.936        1.936        199       1.87 / 0.00
+loop gate                   2,105      1.898        1.348        1,076     1.86 / 0.02
+channel gates 0 to 5        6 x 449    1.80 - 1.88  1.23 - 1.37  1,662     5.37 / 0.01
+ungated (free) root         271        1.976        1.073        300       2.41 / 2.41
+twiddle read gate           32         1.954        0.771        36        0.24 / 0.00
+32 register gates           938        -            -            962       0.04 / 0.03
+==========================  =========  ===========  ===========  ========  ===================
+
+Without its padding the acquisition sub-tree is the deepest (latest register
+3.195 ns), and every other leaf was padded to within 0.20 ns of it. The
+ungated tree carries 0.9 ns of padding on 271 registers, and its 300
+padding cells draw 2.41 mW in every idle cycle. The test clock chains sit on
+the ungated tree, so they toggle outside shift mode (0.18 mW), as do the SRAM
+clock delays of the ungated SRAM clocks (0.43 mW in idle).
+
+2  Causes weighed
+=================
+
+Padding target.
+   The skew target counts only sink pairs with a timing path between them.
+   Every leaf has such partners, since scan and reset paths join the units,
+   but a chain of pairs lets each step lie within the margin of the next
+   rather than of the acquisition tree. The targets are raised to a fixed
+   point over all pairs (``partner_floors`` in ``flow/clock_schedule.tcl``),
+   and the pairs are those that ``make skew`` reads. Taken.
+
+Shared padding.
+   What all leaves of a sub-tree need goes once ahead of its root buffer,
+   below the gate, in place of a chain at every leaf. A chain at the gate
+   switches only while the gate is open, so nothing moves into idle. Taken.
+
+Padding cells' energy.
+   Per ns of delay on the ungated tree at the typical corner, buf_8 stages
+   draw 93 uW (10.1 uW each for 0.109 ns), buf_2 stages 28 uW (3.2 uW for
+   0.112 ns), 0.23 ns delay cells 18 uW and 0.6 ns delay cells 10 uW (run 31's
+   and run 34's tables, delays from run 32's tree step). The fine steps are
+   buf_2 in place of buf_8. Taken.
+
+Deepest sub-tree.
+   The acquisition sub-tree is 1.85 to 1.94 ns deep below its gate in every
+   run. A shallower one (cloned gates, the hub nearer its sinks) would lower
+   what its partners need, but with partner padding only the leaves tied to
+   it by pairs follow it, and the power targets were met without a new
+   placement. Not taken.
+
+Ungated tree and test chains.
+   The partner targets and the shared chain ahead of the ungated root take
+   its padding from 300 cells to a chain of a few delay cells and about 190
+   leaf stages. Gating the test chains with ``test_mode`` would save 0.13 mW
+   and put a gate on the shift clock's path. Not taken.
+
+3  Probes at the tree step and at global route
+==============================================
+
+Each probe ran the tree step and the global route from run 31's placement
+(six threads), and was judged with the skew estimate of
+``scripts/clock_skew.tcl`` on the global route's wires (slow corner, derates
+and common-path credit) and with ``make clock_split``'s power on the same
+wires and run 31's activity files. Run 29 and run 31 are given on the same
+basis.
+
+====  ==============================================  ======  ========  =======  ======  =======
+Run   Change                                          Skew    Workload  Idle     Delay   Setup
+                                                      (ns)    (mW)      (mW)     cells   (ns)
+====  ==============================================  ======  ========  =======  ======  =======
+29    release 1.0's flow (97adeed)                    0.486   29.62     5.08     4,358   -0.010
+31    release 1.0 (e73d730)                           0.458   29.63     5.10     4,358   -0.006
+32    partner targets once, shared chains, buf_2      0.704   18.57     3.01     1,751   -0.024
+33    whole-clock target with shared chains           -       -         -        -       stopped
+34    targets read again after padding, margin 0.20   0.736   18.52     2.98     1,709   -0.005
+35    as 34, margin 0.15                              0.637   19.55     2.99     2,729   +0.004
+36    targets read again after legalisation, 0.10     0.537   21.77     3.14     4,466   -0.061
+37    as 36, margin 0.15                              0.558   20.00     3.05     3,239   -0.003
+38    as 36, closing on the global route's wires      0.489   22.96     3.21     5,251   -0.170
+39    as 37, closing on the global route's wires      -       -         -        -       stopped
+40    as 38, with a repair after the closing          0.489   22.96     3.21     5,251   -0.020
+41    as 39, new nets on the default rule             0.521   21.43     3.26     4,486   +0.003
+42    the flow of release 1.1, from the placement     0.521   21.43     3.26     4,486   +0.003
+====  ==============================================  ======  ========  =======  ======  =======
+
+Run 32 counted each leaf's partners once. Stages landing later than their
+estimate raised their partners' needs, which were not read again, and the
+worst pair at global route was 0.54 ns apart without derates. From run 34 on
+the targets are read again after padding until no leaf is more than 0.08 ns
+short. A buf_2 stage overshoots by at most 0.055 ns, so a single overshoot
+starts no further round (a threshold of 0.05 ns kept raising leaves).
+
+Run 34 still read 0.577 ns without derates at global route for a pair that
+was 0.36 ns apart at the tree step (``schedule_din[20]`` to a channel's
+``mixed_i[9]``, a scan pair): repair and legalisation moved the tree's cells
+(149 leaves more than 0.08 ns short afterwards), and the global route's wires
+on Metal4 and Metal5 differ from the placement estimate by up to 0.2 ns on
+the longer sub-tree nets. Runs 36 and 37 close the targets again after
+legalisation, and runs 38 to 40 once more on the global route's wires, in
+``flow/global_route_post.tcl``. Run 38 did so after the step's own repair and
+left -0.170 ns of setup, so run 40 repairs again after the closing. Run 39
+stopped in the incremental global route (``GRT-0183``, heap underflow on
+``clock_delay_net36352``): new nets take the tree builder's rule from the net
+that they split, and the new nets now keep the default rule.
+
+Run 41 took run 37's tree through the corrected global route, and run 42 ran
+release 1.1's flow from run 31's placement through the tree step and the
+global route, with the same result. Its global route has no overflow, and 32
+leaves remain more than 0.08 ns short after the last repair. Against run 40,
+the 0.15 ns margin gives up 0.032 ns of skew estimate for 1.5 mW of
+workload clock power. The estimates of runs 29 and 31 came within 0.8 mW
+(power) and 0.03 ns (skew) of run 31's sign-off, so release 1.1 went on to
+sign-off with run 42's flow, as run 43.
