@@ -20,9 +20,10 @@ the top-layer bar counts ports, so it could never pass on a padded die. The
 ``routing:top_layer`` row that runs 14 to 25 carry was therefore a bar that
 did not fit the chip, not a fault of the command. The signal rule stands as
 the goals ``wire_length_TopMetal1_um`` and ``wire_length_TopMetal2_um`` at
-most 0. The records of runs 14 to 25 are kept as written. Runs 26 to 29 are
-read at global route with ``scripts/clock_skew.tcl`` and
-``scripts/clock_insertion.tcl`` on the global router's wires.
+most 0. The records of runs 14 to 25 are kept as written. Runs 26 to 29 and
+32 to 42 are read at global route with ``scripts/clock_skew.tcl`` and
+``scripts/clock_insertion.tcl`` on the global router's wires, and runs 32 to
+42 also with ``make clock_split``'s power on those wires.
 
 .. list-table::
    :header-rows: 1
@@ -327,3 +328,113 @@ read at global route with ``scripts/clock_skew.tcl`` and
      - 0 router, 0 markers
      - 52.5%
      - ``26_clock_trunk.rst``
+   * - 32
+     - partner padding targets read once, shared chains at sub-tree roots, buf_2 fine steps
+     - global route (probe): skew estimate 0.704 ns, clock 18.57 / 3.01 mW
+     - -0.024 (global route)
+     - -0.025
+     - not read (801 hold cells in the tree step)
+     - 0
+     - not routed
+     - not read
+     - ``32_clock_power.rst``
+   * - 33
+     - release 1.0 whole-clock target with shared chains and buf_2 (diagnostic)
+     - stopped in global route
+     - not read
+     - not read
+     - not read (857 hold cells)
+     - not read
+     - not routed
+     - not read
+     - ``32_clock_power.rst``
+   * - 34
+     - run 32 with the targets read again after padding, margin 0.20 ns
+     - global route (probe): 0.736 ns, 18.52 / 2.98 mW
+     - -0.005 (global route)
+     - -0.005
+     - not read (815 hold cells)
+     - 0
+     - not routed
+     - not read
+     - ``32_clock_power.rst``
+   * - 35
+     - run 34 at a margin of 0.15 ns
+     - global route (probe): 0.637 ns, 19.55 / 2.99 mW
+     - +0.004 (global route)
+     - 0.0
+     - not read (784 hold cells)
+     - 0
+     - not routed
+     - not read
+     - ``32_clock_power.rst``
+   * - 36
+     - targets read again after legalisation, margin 0.10 ns
+     - global route (probe): 0.537 ns, 21.77 / 3.14 mW
+     - -0.061 (global route)
+     - -0.064
+     - not read (869 hold cells)
+     - 0
+     - not routed
+     - not read
+     - ``32_clock_power.rst``
+   * - 37
+     - run 36 at a margin of 0.15 ns
+     - global route (probe): 0.558 ns, 20.00 / 3.05 mW
+     - -0.003 (global route)
+     - -0.005
+     - not read (784 hold cells)
+     - 0
+     - not routed
+     - not read
+     - ``32_clock_power.rst``
+   * - 38
+     - run 36 with the targets closed on the global route's wires
+     - global route (probe): 0.489 ns, 22.96 / 3.21 mW
+     - -0.170 (global route)
+     - -0.340
+     - not read
+     - 0
+     - not routed
+     - not read
+     - ``32_clock_power.rst``
+   * - 39
+     - run 37 with the targets closed on the global route's wires
+     - stopped in global route (GRT-0183 on a new padding net)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - ``32_clock_power.rst``
+   * - 40
+     - run 38 with a timing repair after the closing
+     - global route (probe): 0.489 ns, 22.96 / 3.21 mW
+     - -0.020 (global route)
+     - -0.020
+     - not read
+     - 0
+     - not routed
+     - not read
+     - ``32_clock_power.rst``
+   * - 41
+     - run 39 with the new nets on the default rule
+     - global route (probe): 0.521 ns, 21.43 / 3.26 mW
+     - +0.003 (global route)
+     - 0.0
+     - not read
+     - 0
+     - not routed
+     - not read
+     - ``32_clock_power.rst``
+   * - 42
+     - release 1.1's flow (33f073b) from run 31's placement
+     - global route (probe): 0.521 ns, 21.43 / 3.26 mW
+     - +0.003 (global route)
+     - 0.0
+     - not read (784 hold cells in the tree step)
+     - 0
+     - not routed
+     - not read
+     - ``32_clock_power.rst``

@@ -30,6 +30,15 @@ register read decode is registered (run 15's setup miss), the idle clock gating 
 19's idle ratio), and the twiddle read gate takes the ungated clock with both enables, so that
 no clock gate sits behind another (run 25's skew).
 
+Release 1.1 (flow at commit 33f073b) recovers the clock power that the trunk cost. Each clock
+leaf is padded against its timed partners instead of the whole clock, the padding that a
+sub-tree's leaves share goes once ahead of its root, and buf_2 stages make the fine steps
+(specification section 12.5, `runs/32_clock_power.rst`). At global route (run 42) the skew
+estimate is 0.521 ns, and the clock network draws an estimated 21.4 mW in the workload window
+and 3.26 mW in the idle window (run 31 on the same basis: 0.458 ns, 29.6 mW and 5.10 mW). Its
+clean sign-off run (run 43) has not ended, so release 1.0 stands and the figures below are
+release 1.0's.
+
 Every figure below comes from run 31 at commit e73d730 unless its row names another run.
 
 | Target | Limit | Measured | Source | State |
@@ -126,12 +135,14 @@ four-state reset check on the final netlist (`make xcheck_final`), the idle rati
 clock tree classes (`make idle_ratio`), the core clock skew at each corner (`make skew`), the
 IR maps at 1.25 times the virus power on the 24 mV scale and on a common 0.5 mV scale
 (`make ir_maps`), the same maps for a copy of the final database without the column straps
-(`make ir_without_straps`) and the clock insertion split into pad, trunk, gate, sub-tree and
-padding (`make insertion`). It fails if any of them fails, and takes about three hours on 15
+(`make ir_without_straps`), the clock insertion split into pad, trunk, gate, sub-tree and
+padding (`make insertion`) and the clock power by class and sub-tree in both windows
+(`make clock_split`). It fails if any of them fails, and takes about three hours on 15
 cores (run 31: 10:29 to 13:20 UTC to the end of sign-off, 2 hours to the GDS, of which detailed routing 42 minutes, and 50 minutes of sign-off), outside CI. The kit's extra DRC rules are left out
 (`[decks] extra_rules = false` in `signoff/caorle_chip.toml`), as the command allows above
 10,000 cells, because two of their decks ran for over two hours on run 19 without ending.
-`make release` runs the sign-off again with the release bars (`--release --record`).
+`make release` then runs the sign-off again on the same build with the release bars
+(`--release`), comparing its figures with the record that `make signoff` wrote.
 `make handoff` then writes the hand-off views (GDS, LEF, Liberty at three corners, netlists,
 SPEF, SDC per mode) with a manifest and reads each back, and `make model_derate` compares the
 timing models with the netlist, with and without the derates.
