@@ -41,7 +41,9 @@ Registers (whole cell)      8,727   23.52            1.47
 ==========================  ======  ===============  ============
 
 The leaf padding is the largest single class, 41% of the workload clock power
-and half of the idle clock power. The sub-trees below are run 31's largest,
+and half of the idle clock power. The sub-trees below are run 31's largest
+(every sub-tree is listed in ``31_clock_split.rst``, which ``make clock_split``
+wrote),
 at the slow corner on sign-off's extraction. Depth is the latest register's
 arrival less the arrival at the sub-tree's top (the gate's clock pin, or the
 ungated root), with and without the padding on its path.
