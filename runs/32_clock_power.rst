@@ -152,6 +152,10 @@ stopped in the incremental global route (``GRT-0183``, heap underflow on
 ``clock_delay_net36352``): new nets take the tree builder's rule from the net
 that they split, and the new nets now keep the default rule.
 
+At the tree step, on placement estimates, run 42's clock network draws
+19.34 mW in the workload window and 3.00 mW in the idle window with 3,239
+delay cells, against run 31's 28.92 mW, 5.04 mW and 4,358.
+
 Run 41 took run 37's tree through the corrected global route, and run 42 ran
 release 1.1's flow from run 31's placement through the tree step and the
 global route, with the same result. Its global route has no overflow, and 32
