@@ -427,12 +427,17 @@ severity, the fix now in the specification and the test or run that covers it.
        of the SRAM delay, and the idle target is met without the change.
      - ``sram_delay`` and ``test_chain`` rows of ``make clock_split``
    * - R6-7
-     - The sub-tree padding chains stand on the gate drivers' pins, inside
-       the hub block of R5-10.
-     - Minor
-     - None in the flow. The chains are legalised with the rest and the
-       global route has no overflow.
-     - ``placement`` and ``routing`` on run 43, IR maps of run 43
+     - The sub-tree padding chains stood on the gate drivers' pins and on the
+       ungated root's input, inside the hub block of R5-10. In run 43 the
+       router could not reach the last trunk stage's input among them, and
+       sign-off found ``clock_trunk_net_3`` open (``routing`` and
+       ``parasitics`` failed).
+     - Serious
+     - The chains stand ahead of the tree builder's root buffers, past the
+       gate driver and its repeaters and below the ungated root, at each
+       sub-tree's own middle.
+     - ``routing`` and ``parasitics`` on run 44 (probe to the routed
+       database) and on the next clean run
    * - R6-8
      - The power split put the chain ahead of the ungated root under the pad,
        so the ungated row of the sub-tree table missed it.

@@ -1241,9 +1241,11 @@ launch into, as the skew check below finds them. The earliest register of
 each leaf is brought to within 0.15 ns of the latest register of any partner,
 and the targets are raised until every pair holds, since padding a leaf also
 raises its own latest register. An SRAM counts as one sink at its schedule's
-floor. What every leaf of a sub-tree needs goes once ahead of the sub-tree's
-root buffer (below the gate, or ahead of the ungated root), in delay cells of
-about 0.6 and 0.23 ns and buf_2 stages. The rest goes ahead of each leaf
+floor. What every leaf of a sub-tree needs goes once ahead of the tree
+builder's root buffers of that sub-tree, past the gate driver and its
+repeaters or below the ungated root, in delay cells of about 0.6 and 0.23 ns
+and buf_2 stages. The chains stand at each sub-tree's own middle, away from
+the hub, whose last trunk stage the router must still reach. The rest goes ahead of each leaf
 buffer and ends in a buf_2 stage, so that the leaf buffer keeps the
 registers' clock slew. A leaf whose driver also feeds other tree cells gets a
 leaf buffer of its own first. The acquisition sub-tree (2,687 registers, 1.85

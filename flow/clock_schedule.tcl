@@ -570,7 +570,7 @@ proc leaf_gap {iterms floors} {
 # A chain of delay cells for a gap: the delay cells first, and the last cell
 # of the list for the rest. The last cell is not forced where the aim allows
 # none.
-proc pad_chain {load gap stages at_least_one} {
+proc pad_chain {loads gap stages at_least_one} {
   set counts [dict create]
   set last [lindex $stages end-1]
   set last_delay [lindex $stages end]
@@ -587,7 +587,7 @@ proc pad_chain {load gap stages at_least_one} {
     if {$count <= 0} {
       continue
     }
-    insert_delay [list $load] $count $cell
+    insert_delay $loads $count $cell
     set gap [expr {$gap - $count * $delay}]
     set delay_gap [expr {$delay_gap - $count * $delay}]
     dict incr counts $cell $count
@@ -620,9 +620,32 @@ proc subtree_root_pin {iterm} {
   }
 }
 
-# Sub-tree padding. What every leaf of a sub-tree needs goes once at its
-# top, ahead of its root buffer, where one chain serves all its leaves, in
-# place of one chain at each leaf. It aims 0.10 ns short of the leaf that
+# The input pins that a sub-tree's chain goes ahead of: the loads of the
+# ungated root, or those of the last gate driver or repeater below a gate.
+# These are the tree builder's root buffers, at the sub-tree's middle.
+proc subtree_root_loads {top} {
+  set inst [$top getInst]
+  while {1} {
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [string match "clock_gate_drive*" [[[lindex $loads 0] getInst] getName]]} {
+      set inst [[lindex $loads 0] getInst]
+      continue
+    }
+    return $loads
+  }
+}
+
+# Sub-tree padding. What every leaf of a sub-tree needs goes once ahead of
+# its root buffers, where one chain serves all its leaves, in place of one
+# chain at each leaf. Run 43 had the chains at the hub, on the gate drivers'
+# and the ungated root's inputs, and the router could not reach the last
+# trunk stage's input among them (clock_trunk_net_3 open), so they stand at
+# the sub-tree's own root, past the gate driver and its repeaters. It aims 0.10 ns short of the leaf that
 # needs least, and the leaves close the rest. The ungated root's chain also
 # moves the SRAM clocks and test multiplexer inputs below it, which are
 # scheduled afterwards.
@@ -645,7 +668,7 @@ proc pad_subtree_roots {floors stages} {
     if {$gap < 0.20} {
       continue
     }
-    dict for {cell count} [pad_chain $top $gap $stages 0] {
+    dict for {cell count} [pad_chain [subtree_root_loads $top] $gap $stages 0] {
       dict incr counts $cell $count
     }
     incr padded
@@ -685,7 +708,7 @@ proc pad_leaf_inputs {floors stages {passes {0 1}} {threshold 0.05}} {
       # The last stage, next to the leaf buffer, is always a buffer, so no
       # delay cell drives the leaf buffer's input with its slow edge.
       set stage_list [expr {$pass == 1 ? [lrange $stages end-1 end] : $stages}]
-      dict for {cell count} [pad_chain $load $gap $stage_list 1] {
+      dict for {cell count} [pad_chain [list $load] $gap $stage_list 1] {
         dict incr counts $cell $count
       }
     }

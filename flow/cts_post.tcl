@@ -31,8 +31,8 @@ report_tree_state $report_dir/4_1_stock_tree.rpt
 # is brought to within CLOCK_PADDING_MARGIN (0.15 ns, derived in the
 # specification's clock tree section) of the latest register of any sink
 # that it exchanges a timing path with (partner_floors). What all leaves of
-# a sub-tree need goes once ahead of its root buffer, in delay cells, and
-# the leaves close the rest. buf_2 stages make the fine steps. On the
+# a sub-tree need goes once ahead of its root buffers, away from the hub, in
+# delay cells, and the leaves close the rest. buf_2 stages make the fine steps. On the
 # ungated tree at the typical corner, each ns of delay costs about 93 uW in
 # buf_8 stages, 28 uW in buf_2 stages and 10 uW in 0.6 ns delay cells (run
 # 31 and run 34 power tables).

@@ -164,3 +164,51 @@ the 0.15 ns margin gives up 0.032 ns of skew estimate for 1.5 mW of
 workload clock power. The estimates of runs 29 and 31 came within 0.8 mW
 (power) and 0.03 ns (skew) of run 31's sign-off, so release 1.1 went on to
 sign-off with run 42's flow, as run 43.
+
+4  Run 43: release 1.1's clean run
+==================================
+
+Run 43 was one ``make signoff`` from a clean clone at 33f073b on an empty
+build folder with an empty HOME, from 22:05 UTC. Its tree step and global
+route equal run 42's. The ECO left setup at +0.077 ns and fast hold at
++0.030 ns with 904 hold cells, and the clock slew patch found no clock pin
+over its limit. Sign-off ended as below.
+
+::
+
+    FAIL  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 1 of 89023 loaded nets have no or partial parasitics (unrouted or open?): clock_trunk_net_3
+    FAIL  routing      4 of 5 items passed
+            fail opens: 1 of 89055 signal nets open: clock_trunk_net_3 (clock_trunk_4/A on Metal1 at 1428.290 1306.195 um does not reach clock_trunk_3/X)
+    FAIL  lvs          26 of 27 items passed
+            fail opens: 1 opens: clock_trunk_net_3 is in 2 pieces, the smallest with clock_trunk_4/A (1423.44, 1305.99)
+    SIGNOFF FAIL caorle_chip (not signed off): 25 passed; failed: routing, lvs, parasitics
+
+All three fail on one net, the last trunk stage's input at the hub. Two of
+the sub-tree padding chains (``clock_delay31881`` and ``clock_delay31888``)
+stood in the row above that pin, beside the hub buffers, and the router left
+the pin unreached (review R6-7). ``make skew`` refused to read the skew, since
+the trunk's last driver has no parasitics, so run 43 has no skew figure.
+
+The power targets were met in run 43's own sign-off power runs, against
+release 1.0 (run 31) in brackets.
+
+==========================================  ================  ================
+Figure                                      Run 43            Run 31
+==========================================  ================  ================
+Workload power                              65.02 mW          73.18 mW
+Workload clock power (target 23.0 mW)       20.67 mW          28.81 mW
+Idle standard-cell power (target 5.5 mW)    5.06 mW (9.5%)    6.91 mW (11.3%)
+Idle clock power                            3.18 mW           5.03 mW
+Delay cells                                 4,486             4,358
+Setup, slow / hold, fast                    +0.077 / +0.035   +0.133 / +0.034
+Hold cells                                  904               745
+DRC markers                                 0                 0
+==========================================  ================  ================
+
+The chains now stand ahead of the tree builder's root buffers of each
+sub-tree, past the gate driver and its repeaters and below the ungated
+root, at the sub-tree's own middle. Run 44 ran that flow from run 31's
+placement through detailed routing and finishing. At global route it read a
+skew estimate of 0.467 ns, 19.80 mW of workload clock power and 2.82 mW in
+idle, with 3,061 delay cells and -0.011 ns of setup.

@@ -438,3 +438,13 @@ most 0. The records of runs 14 to 25 are kept as written. Runs 26 to 29 and
      - not routed
      - not read
      - ``32_clock_power.rst``
+   * - 43
+     - ``make signoff`` from a clean clone at 33f073b (release 1.1's flow)
+     - complete sign-off, ``SIGNOFF FAIL`` (routing, lvs, parasitics: ``clock_trunk_net_3`` open at the hub); workload clock 20.67 mW, idle 5.06 mW
+     - +0.077
+     - 0.0
+     - met in every mode (+0.035 fast); 904 hold cells
+     - 0
+     - 0 markers; 1 open in sign-off's routing check and LVS
+     - not read
+     - ``32_clock_power.rst``

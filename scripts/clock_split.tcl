@@ -141,9 +141,12 @@ proc chain_end {inst} {
         set loads {}
         foreach iterm [[$out getNet] getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
         if {[llength $loads] != 1} {
-            # an SRAM's clock pins of one port hang on one chain
+            # an SRAM's clock pins of one port hang on one chain, and a
+            # sub-tree's chain can feed several of the tree builder's roots
             set blocks [lsort -unique [lmap iterm $loads {$iterm getInst}]]
             if {[llength $blocks] == 1 && [[[lindex $blocks 0] getMaster] isBlock]} { return sram_delay }
+            set roots [lmap inst $blocks {expr {[string match "clkbuf*" [$inst getName]] && ![drives_only_sinks $inst]}}]
+            if {[lsearch $roots 0] < 0} { return subtree_padding }
             return "fanout"
         }
         set load [lindex $loads 0]
@@ -154,7 +157,8 @@ proc chain_end {inst} {
         }
         if {[is_mux $next]} { return test_chain }
         if {[[$next getMaster] isBlock]} { return sram_delay }
-        if {[string match "clock_free_root*" [$next getName]] || [string match "clock_gate_drive*" [$next getName]]} {
+        if {[string match "clock_free_root*" [$next getName]] || [string match "clock_gate_drive*" [$next getName]] \
+              || ([string match "clkbuf*" [$next getName]] && ![drives_only_sinks $next])} {
             return subtree_padding
         }
         return leaf_padding
