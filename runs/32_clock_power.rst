@@ -193,18 +193,20 @@ the trunk's last driver has no parasitics, so run 43 has no skew figure.
 The power targets were met in run 43's own sign-off power runs, against
 release 1.0 (run 31) in brackets.
 
-==========================================  ================  ================
-Figure                                      Run 43            Run 31
-==========================================  ================  ================
-Workload power                              65.02 mW          73.18 mW
-Workload clock power (target 23.0 mW)       20.67 mW          28.81 mW
-Idle standard-cell power (target 5.5 mW)    5.06 mW (9.5%)    6.91 mW (11.3%)
-Idle clock power                            3.18 mW           5.03 mW
-Delay cells                                 4,486             4,358
-Setup, slow / hold, fast                    +0.077 / +0.035   +0.133 / +0.034
-Hold cells                                  904               745
-DRC markers                                 0                 0
-==========================================  ================  ================
+============================================  =================  ================
+Figure                                        Run 43             Run 31
+============================================  =================  ================
+Workload power                                65.02 mW           73.18 mW
+Workload clock power (target 23.0 mW)         20.67 mW           28.81 mW
+Idle standard-cell power (target 5.5 mW)      5.06 mW (9.5%)     6.91 mW (11.3%)
+Idle clock power                              3.18 mW            5.03 mW
+Delay cells                                   4,486              4,358
+Clock network, ``make clock_split``           20.69 / 3.20 mW    28.83 / 5.05 mW
+Setup, slow / hold, fast                      +0.077 / +0.035    +0.133 / +0.034
+Hold cells                                    904                745
+Static IR drop, VDD / VSS                     5.23 / 4.17 mV     5.72 / 4.66 mV
+DRC markers                                   0                  0
+============================================  =================  ================
 
 The chains now stand ahead of the tree builder's root buffers of each
 sub-tree, past the gate driver and its repeaters and below the ungated
