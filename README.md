@@ -131,8 +131,8 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected 
 `signoff run --early` on the placed database, the floorplan and scan check
 (`scripts/check_floorplan`), the four-state reset check (`make xcheck`) and the scan shift
 simulation (`make scan`). `.ci/run` calls it, and it passed from a clean clone with an empty
-HOME in 21 minutes (1,285 s) at commit 81b2fcb (7 passed, 0 failed), beside release run 31 on
-the same 15 cores; alone it took 14 minutes (817 s) at commit 3750cdf.
+HOME in 17 minutes (1,009 s) at commit 4fba95a (7 passed, 0 failed), beside the routing of run
+44 on the same 15 cores; alone it took 14 minutes (817 s) at commit 3750cdf.
 
 `make signoff` rebuilds the chip to its finished GDS (`make gds`: flow with the clock trunk;
 the ECO stage, the clock slew patch and the hold patch on the routed database, each on
