@@ -211,6 +211,12 @@ DRC markers                                   0                  0
 The chains now stand ahead of the tree builder's root buffers of each
 sub-tree, past the gate driver and its repeaters and below the ungated
 root, at the sub-tree's own middle. Run 44 ran that flow from run 31's
-placement through detailed routing and finishing. At global route it read a
-skew estimate of 0.467 ns, 19.80 mW of workload clock power and 2.82 mW in
-idle, with 3,061 delay cells and -0.011 ns of setup.
+placement through detailed routing and finishing, without the ECO and patch
+stages. At global route it read a skew estimate of 0.467 ns, 19.80 mW of
+workload clock power and 2.82 mW in idle, with 3,061 delay cells and
+-0.011 ns of setup. On its routed database sign-off's ``routing`` (5 of 5)
+and ``parasitics`` (3 of 3) passed, so the trunk net routes, and
+``scripts/clock_skew.tcl`` on that extraction read 0.439 ns at the slow
+corner with derates and common-path credit (0.282 ns without derates). The
+other sign-off groups were not run on run 44, and no clean run of this flow
+has been made, so release 1.1 is not made and release 1.0 stands.

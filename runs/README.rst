@@ -448,3 +448,13 @@ most 0. The records of runs 14 to 25 are kept as written. Runs 26 to 29 and
      - 0 markers; 1 open in sign-off's routing check and LVS
      - not read
      - ``32_clock_power.rst``
+   * - 44
+     - sub-tree chains at each sub-tree's root buffers (4fba95a's flow) from run 31's placement, routed and finished without the ECO stages
+     - routed; sign-off ``routing`` and ``parasitics`` pass; skew 0.439 ns on its extraction (global route: 0.467 ns, 19.80 / 2.82 mW)
+     - -0.011 (global route)
+     - -0.011
+     - not read (832 hold cells in the tree step)
+     - 0
+     - not read
+     - not read
+     - ``32_clock_power.rst``

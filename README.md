@@ -40,9 +40,11 @@ clock power (target 23.0 mW, release 1.0 28.81 mW) and 5.06 mW of idle standard-
 routing, lvs, parasitics`. All three failures are one open net, the last clock trunk stage's
 input at the hub, which the sub-tree padding chains standing beside it left unreached, so run
 43 also has no skew figure. The chains now stand at each sub-tree's own root, away from the
-hub (commit below), and run 44 took that flow from run 31's placement through routing (see
-the table of runs). A clean run of that flow and its release bars (about four hours) is the
-next step. Until it passes, release 1.0 stands, and every figure below is release 1.0's.
+hub (commit 4fba95a). Run 44 took that flow from run 31's placement through routing and
+finishing, without the ECO stages: sign-off's `routing` and `parasitics` passed on it, and
+its skew on sign-off's extraction was 0.439 ns (slow corner, derates and common-path credit;
+release 1.0 0.466 ns). A clean run of that flow with its release bars (about four hours) is
+the next step. Until it passes, release 1.0 stands, and every figure below is release 1.0's.
 
 Every figure below comes from run 31 at commit e73d730 unless its row names another run.
 
