@@ -184,7 +184,9 @@ over its limit. Sign-off ended as below.
             fail opens: 1 opens: clock_trunk_net_3 is in 2 pieces, the smallest with clock_trunk_4/A (1423.44, 1305.99)
     SIGNOFF FAIL caorle_chip (not signed off): 25 passed; failed: routing, lvs, parasitics
 
-All three fail on one net, the last trunk stage's input at the hub. Two of
+All three fail on one net, the last trunk stage's input at the hub
+(``layout_run43.png`` shows the routed chip, and ``43_ir_vdd_fine.png`` and
+``43_ir_vss_fine.png`` its drop maps on the common 0.5 mV scale). Two of
 the sub-tree padding chains (``clock_delay31881`` and ``clock_delay31888``)
 stood in the row above that pin, beside the hub buffers, and the router left
 the pin unreached (review R6-7). ``make skew`` refused to read the skew, since
