@@ -4,7 +4,7 @@
 
 include  = "signoff/caorle_chip.limits.toml"
 design   = "design.json"
-patience = 4                   # 32,000 cells and ten SRAMs, flat
+patience = 4                   # time-out multiplier: 88,711 placed cells (run 43) and ten SRAMs, flat
 
 # The flow's results, the power run and its window: the virus workload, or the idle run for the
 # idle ratio (signoff run ... -D power_run=test=idle -D power_from=...)
