@@ -51,18 +51,23 @@ proc slow_clock_pins {odb tag} {
   return $pins
 }
 
+# The worst slew among the pins over the limit, or "none" when no pin is over
+# it (the list holds only those pins, so an empty list has no worst slew).
 proc worst_slew {pins} {
+  if {[llength $pins] == 0} {
+    return none
+  }
   set worst 0.0
   foreach pin $pins {
     set worst [expr {max($worst, [lindex $pin 2])}]
   }
-  return $worst
+  return [format %.4f $worst]
 }
 
 set before [slow_clock_pins $input_odb before]
 note "clock slew patch on $input_odb, limit $limit ns at the typical corner, parasitics: sign-off's extraction"
 note [format "%-36s %10s" "clock pins over the limit, before" [llength $before]]
-note [format "%-36s %10.4f" "worst clock pin slew, before" [worst_slew $before]]
+note [format "%-36s %10s" "worst slew of those pins, before" [worst_slew $before]]
 if {[llength $before] == 0} {
   file copy -force $input_odb $clock_odb
   exit
@@ -221,7 +226,7 @@ note [format "%-36s %10s" "buf_16 added" $index]
 note [format "%-36s %10s" "rounds" $rounds_run]
 note [format "%-36s %10s" "nets touched" [dict size $touched]]
 note [format "%-36s %10s" "clock pins over the limit, after" [llength $after]]
-note [format "%-36s %10.4f" "worst clock pin slew, after" [worst_slew $after]]
+note [format "%-36s %10s" "worst slew of those pins, after" [worst_slew $after]]
 note [format "%-36s %10s" "antenna nets" $antenna_nets]
 note [format "%-36s %10s" "router violations" $drc_count]
 
