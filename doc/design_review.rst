@@ -388,14 +388,15 @@ severity, the fix now in the specification and the test or run that covers it.
      - The step repairs again after the padding, with an incremental global
        route (run 40: -0.020 ns).
      - Setup and hold at global route in runs 40 to 42, ``slack`` in every
-       mode on run 43
+       mode on runs 43 and 46 (pass)
    * - R6-2
      - The closing rounds end after a fixed count, and the leaves still short
        of their targets were only written to the log.
      - Moderate
      - The count of leaves more than 0.08 ns short goes into the tree and
        global route reports.
-     - ``4_3_after_repair.rpt`` and ``5_1_global_route.rpt`` of run 43
+     - ``4_3_after_repair.rpt`` and ``5_1_global_route.rpt`` of runs 43 and
+       46 (0 leaves short in each)
    * - R6-3
      - Drift between the tree step's estimates and the global route is only
        corrected upward, leaf by leaf, in buf_2 stages. A sub-tree that routes
@@ -403,7 +404,8 @@ severity, the fix now in the specification and the test or run that covers it.
      - Moderate
      - None in the flow. The cost is in the power figures, which are judged
        against their targets with these cells counted.
-     - ``make clock_split`` and ``make idle_ratio`` on run 43
+     - ``make clock_split`` and ``make idle_ratio`` on runs 43 and 46 (both
+       power targets met)
    * - R6-4
      - Section 12.5 described release 1.0's padding, the margin was derived
        nowhere and the probes had no record.
@@ -418,7 +420,8 @@ severity, the fix now in the specification and the test or run that covers it.
      - Minor
      - None in the flow. Each port is still clocked with its input registers
        (section 5.2), and the skew check reads every port's pairs.
-     - ``make skew`` at the slow corner on run 43
+     - ``make skew`` at the slow corner on run 46 (0.440 ns); on run 43 it
+       could not run (R6-7)
    * - R6-6
      - The SRAM clock delays and the test clock chains stay buf_8 stages on
        the ungated tree and run in idle (run 31: 0.60 mW).
@@ -437,7 +440,8 @@ severity, the fix now in the specification and the test or run that covers it.
        gate driver and its repeaters and below the ungated root, at each
        sub-tree's own middle.
      - ``routing`` and ``parasitics`` on run 44 (probe to the routed
-       database) and on the next clean run
+       database), and ``routing``, ``parasitics`` and ``lvs`` on run 46
+       (all pass)
    * - R6-8
      - The power split put the chain ahead of the ungated root under the pad,
        so the ungated row of the sub-tree table missed it.

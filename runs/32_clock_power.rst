@@ -222,3 +222,66 @@ and ``parasitics`` (3 of 3) passed, so the trunk net routes, and
 corner with derates and common-path credit (0.282 ns without derates). The
 other sign-off groups were not run on run 44, and no clean run of this flow
 has been made, so release 1.1 is not made and release 1.0 stands.
+
+5  Runs 45 and 46: release 1.1
+=============================
+
+Run 45 was one ``make signoff`` from a clean clone at f764ac0 (4fba95a's
+flow) on an empty build folder with an empty HOME, from 01:59 UTC, 2 hours
+43 minutes to the end. Its global route read the same skew estimate as run
+44 (0.467 ns on the global router's wires), and its routed chip passed every
+sign-off group, but the pending rows that run 43's open net had left
+(``routing:opens``, ``parasitics:*``, ``lvs:opens``) were still listed, and
+sign-off fails a row under which nothing fails::
+
+    FAIL  parasitics   3 of 4 items passed
+            fail pending/*: nothing fails under the pending row caorle_chip:parasitics:*: remove the row
+    FAIL  routing      5 of 6 items passed
+            fail pending/opens: nothing fails under the pending row caorle_chip:routing:opens: remove the row
+    FAIL  lvs          27 of 28 items passed
+            fail pending/opens: nothing fails under the pending row caorle_chip:lvs:opens: remove the row
+    SIGNOFF FAIL caorle_chip (not signed off): 25 passed; failed: routing, lvs, parasitics
+
+Commit 8d9479d removed the three rows and changed nothing else. Run 46 was
+that commit's ``make signoff`` from a clean clone on an empty build folder
+with an empty HOME, from 04:05 UTC, 2 hours 52 minutes to the end, followed
+on the same build by ``make release``, ``make handoff`` and ``make
+model_derate``. Run 46's final netlist and DEF equal run 45's, and its GDS equals run 45's
+in geometry (klayout's LayoutDiff; the files are not equal byte for byte).
+Sign-off and the release bars ended::
+
+    SIGNOFF PASS caorle_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS caorle_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Release 1.1 against release 1.0 (run 31), from each run's own sign-off and
+project checks:
+
+============================================  =================  ================
+Figure                                        Run 46             Run 31
+============================================  =================  ================
+Workload power                                63.42 mW           73.18 mW
+Workload clock power (target 23.0 mW)         19.06 mW           28.81 mW
+Idle standard-cell power (target 5.5 mW)      4.65 mW (9.0%)     6.91 mW (11.3%)
+Idle clock power                              2.76 mW            5.03 mW
+Padding cells / delay cells                   2,973 / 3,061      4,235 / 4,358
+Clock network, ``make clock_split``           19.08 / 2.78 mW    28.83 / 5.05 mW
+Core clock skew, slow, derates and credit     0.440 ns           0.466 ns
+Setup, slow / hold, fast                      +0.065 / +0.031    +0.133 / +0.034
+Hold cells                                    867                745
+Static IR drop, VDD / VSS                     5.13 / 4.10 mV     5.72 / 4.66 mV
+Clock pin slew                                126 ps             109 ps
+Placed cells                                  87,229             88,398
+DRC markers                                   0                  0
+============================================  =================  ================
+
+The acquisition sub-tree is still the deepest: its latest register sits at
+3.232 ns at the slow corner (3.191 ns without its padding), and its timed
+partners are padded towards it (``46_clock_split.rst``, sub-tree table;
+``make insertion``: pad 0.434 ns, trunk 0.69 ns, gate 0.36 ns, tree 1.51 ns
+and padding 0.24 ns on the deepest sink). The worst setup path runs from
+``u_tracking.u_sequencer.mix_valid`` on the ungated tree (clock at 2.934 ns)
+to channel 0's ``sum_q[1][21]`` (clock at 2.494 ns), so its capture comes
+0.44 ns before its launch; release 1.0's worst slack was +0.133 ns. The
+ungated clk_core tree draws 2.56 mW in idle in 296 cells (run 31: 4.78 mW in
+465), of which the SRAM clock delays and the test clock chains are 0.32 mW
+(review R6-6).

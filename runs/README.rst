@@ -8,7 +8,7 @@ Each run that decided something is listed below, with its record beside this
 file. WNS and TNS are setup at the slow corner with 5% derates and the 3%
 setup uncertainty, from the flow's own estimate of placement parasitics with
 ideal clocks. Hold is read before any hold repair, so it is not a result.
-Runs 14, 15, 18, 19, 21, 22, 23, 25, 30 and 31 are read by ``signoff run`` on the
+Runs 14, 15, 18, 19, 21, 22, 23, 25, 30, 31, 43, 45 and 46 are read by ``signoff run`` on the
 routed database, with extracted parasitics and propagated clocks, in
 functional mode; their hold column is the sign-off figure over every mode.
 Area is cell and macro area over the core. Runs 3 and 5 are read with the
@@ -458,3 +458,23 @@ most 0. The records of runs 14 to 25 are kept as written. Runs 26 to 29 and
      - not read
      - not read
      - ``32_clock_power.rst``
+   * - 45
+     - ``make signoff`` from a clean clone at f764ac0 (release 1.1's flow with the chains at each sub-tree's root)
+     - complete sign-off, ``SIGNOFF FAIL`` only on the pending rows of run 43's open net, under which nothing failed (routing 5 of 6, parasitics 3 of 4, lvs 27 of 28); every other group and project check passed; workload clock 19.06 mW, idle 4.65 mW, skew 0.440 ns
+     - +0.065
+     - 0.0
+     - met in every mode (+0.031 shift fast); 867 hold cells
+     - 0
+     - 0 markers
+     - 51.2%
+     - ``32_clock_power.rst``
+   * - 46
+     - ``make signoff`` from a clean clone at 8d9479d (run 45's commit with those rows removed): release 1.1
+     - complete sign-off, ``SIGNOFF PASS`` (28 passed) and ``make release`` ``SIGNOFF PASS`` (29 passed, record compared); every project check passed; workload clock 19.06 mW, idle 4.65 mW, skew 0.440 ns; release 1.1
+     - +0.065
+     - 0.0
+     - met in every mode (+0.031 shift fast); 867 hold cells
+     - 0
+     - 0 markers
+     - 51.2%
+     - ``32_clock_power.rst``, ``46_clock_split.rst``

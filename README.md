@@ -8,96 +8,107 @@ code and carrier loops in a shared loop processor, and streams pseudorange measu
 host over SPI. The core runs at 117.5 MHz. The chip holds ten SRAM macros inside a 52-pad ring
 and is signed off flat as the level `caorle_chip`.
 
-![Routed chip, run 31 (release 1.0), drawn from its GDS by make layout_picture: SRAMs, standard-cell rows with their routing, the top-metal grid and the pad ring](runs/layout_run31.png)
+![Routed chip, run 46 (release 1.1), drawn from its GDS by make layout_picture: SRAMs, standard-cell rows with their routing, the top-metal grid and the pad ring](runs/layout_run46.png)
 
 ## Status
 
-Release 1.0 is built by one `make signoff` from a clean clone at commit e73d730 on an empty
-build folder, with no stage resumed or mended (run 31), followed on the same build by
-`signoff run signoff/caorle_chip.toml --release`, `make handoff` and `make model_derate`. Run
-31's own sign-off run ended `SIGNOFF PASS caorle_chip: 28 passed`, and every project check of
-`make signoff` passed (scan shift, four-state check, idle ratio, core clock skew at each corner,
-IR maps, insertion split). The release bars (`--release` on the same build, 13:20 to 14:08
-UTC, after the recording run) ended `SIGNOFF PASS caorle_chip: 29 passed`, with the figures
-compared against the record. Both verdicts are `SIGNOFF PASS` and every project check passed,
-so the chip is **signed off** at release 1.0.
+Release 1.1 is built by one `make signoff` from a clean clone at commit 8d9479d on an empty
+build folder, with an empty HOME, with no stage resumed or mended (run 46), followed on the
+same build by `make release`, `make handoff` and `make model_derate`. Run 46's own sign-off
+run ended `SIGNOFF PASS caorle_chip: 28 passed`, and every project check of `make signoff`
+passed (scan shift, four-state check, idle ratio, core clock skew at each corner, IR maps,
+insertion split, clock power split). The release bars (`make release` on the same build)
+ended `SIGNOFF PASS caorle_chip: 29 passed`, with the figures compared against the record.
+Both verdicts are `SIGNOFF PASS` and every project check passed, so the chip is **signed
+off** at release 1.1. Release 1.0 (commit e73d730, run 31) stays signed off, and it can be
+rebuilt from its commit (section Release 1.0 below).
 
 The core clock runs on a common trunk from its pad to a hub below the core centre, at which
-every clock gate stands (specification section 12.5, `runs/26_clock_trunk.rst`). Since the
-RTL freeze (ee02bc5) the RTL has changed four times, each with a report as its reason: the
-register read decode is registered (run 15's setup miss), the idle clock gating was extended
-(run 15's idle ratio), register clock gates took 872 registers off the ungated clock tree (run
-19's idle ratio), and the twiddle read gate takes the ungated clock with both enables, so that
-no clock gate sits behind another (run 25's skew).
-
-Release 1.1 is not made. Its flow recovers the clock power that the trunk cost: each clock
-leaf is padded against its timed partners instead of the whole clock, the padding that a
+every clock gate stands (specification section 12.5, `runs/26_clock_trunk.rst`). Release 1.1
+keeps that trunk and recovers the clock power that release 1.0 spent on it: each clock leaf
+is padded against its timed partners instead of the whole clock, the padding that a
 sub-tree's leaves share goes once ahead of that sub-tree's root buffers, and buf_2 stages make
-the fine steps (specification section 12.5, `runs/32_clock_power.rst`). Its clean run (run 43,
-commit 33f073b) met both power targets in its own sign-off power runs, 20.67 mW of workload
-clock power (target 23.0 mW, release 1.0 28.81 mW) and 5.06 mW of idle standard-cell power
-(target 5.5 mW, release 1.0 6.91 mW), but ended `SIGNOFF FAIL caorle_chip: 25 passed; failed:
-routing, lvs, parasitics`. All three failures are one open net, the last clock trunk stage's
-input at the hub, which the sub-tree padding chains standing beside it left unreached, so run
-43 also has no skew figure. The chains now stand at each sub-tree's own root, away from the
-hub (commit 4fba95a). Run 44 took that flow from run 31's placement through routing and
-finishing, without the ECO stages: sign-off's `routing` and `parasitics` passed on it, and
-its skew on sign-off's extraction was 0.439 ns (slow corner, derates and common-path credit;
-release 1.0 0.466 ns). A clean run of that flow with its release bars (about four hours) is
-the next step. Until it passes, release 1.0 stands, and every figure below is release 1.0's.
+the fine steps (specification section 12.5; the split of run 31's clock power and the probes
+that led there are in `runs/32_clock_power.rst`, the split of run 46 in
+`runs/46_clock_split.rst`). Against release 1.0, the workload clock power fell from 28.81 to
+19.06 mW, the clock delay cells from 4,358 to 3,061 (padding cells 4,235 to 2,973), the idle standard-cell power from 6.91 to
+4.65 mW, and the core clock skew from 0.466 to 0.440 ns. Since the RTL freeze (ee02bc5) the
+RTL has changed four times, each with a report as its reason: the register read decode is
+registered (run 15's setup miss), the idle clock gating was extended (run 15's idle ratio),
+register clock gates took 872 registers off the ungated clock tree (run 19's idle ratio), and
+the twiddle read gate takes the ungated clock with both enables, so that no clock gate sits
+behind another (run 25's skew). Release 1.1 changes no RTL.
 
-Every figure below comes from run 31 at commit e73d730 unless its row names another run.
+The first clean run of the release 1.1 flow (run 43, commit 33f073b) left one clock trunk net
+open at the hub, among the sub-tree padding chains that then stood there (review R6-7); the
+chains now stand at each sub-tree's own root (commit 4fba95a). The next clean run (run 45,
+commit f764ac0) built the same chip as run 46 and passed every sign-off check, but its
+verdict was `SIGNOFF FAIL` because the pending rows of run 43's open net were still listed
+and nothing failed under them; commit 8d9479d removed them, and run 46 is that commit's clean
+run.
 
-| Target | Limit | Measured | Source | State |
+Every figure below comes from run 46 at commit 8d9479d (release 1.1) or from run 31 at commit
+e73d730 (release 1.0), as its column says.
+
+| Target | Limit | Release 1.1 (run 46, 8d9479d) | Release 1.0 (run 31, e73d730) | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty | 117.5 MHz (8.51 ns) | met: setup slack +0.133 ns (func and mbist, slow); shift +18.51 ns | run 31 | met |
-| Hold, 50 ps uncertainty, every corner | >= 0 | met in every mode and corner: +0.034 ns fast (func, shift, mbist), +0.078 ns typical, +0.108 ns slow; 745 hold cells (DR-8 bound 2,600) | run 31 | met |
-| Core clock skew, timed sink pairs, derates and common-path credit | 0.6 ns | 0.466 ns slow (0.635 without the credit, 0.292 without derates); typical 0.287, fast 0.206 (`make skew`); run 25 0.741 ns | run 31 | met |
-| Static IR drop at 1.25 x virus power | 24 mV | VDD 5.72 mV, VSS 4.66 mV (`make ir_maps`, maps `runs/31_ir_vdd.png`, `runs/31_ir_vss.png` and on a common 0.5 mV scale `runs/31_ir_vdd_fine.png`, `runs/31_ir_vss_fine.png`); sign-off's `ir` 0.38% against 1.6%; without the column straps VDD 7.37 mV, VSS 6.22 mV (`runs/31_ir_vdd_nostraps_fine.png`, `runs/31_ir_vss_nostraps_fine.png`) (`make ir_without_straps`) | run 31 | met |
-| Idle standard-cell power | <= 15% of full load | 11.3% (6.91 of 61.43 mW; ungated clk_core tree 4.78 mW in 465 cells); run 25 10.0%, run 15 30.6% (`make idle_ratio`) | run 31 | met |
-| Slew, capacitance and fanout | kit and SDC limits | pass in every mode and corner | run 31 | met |
-| Clock port skew and clock slew | sign-off limits | pass in every mode (`clocks`, 27 of 27) | run 31 | met |
-| Signals on Metal1 to Metal5 | no wire on TopMetal1 or TopMetal2 | 0 um on each (sign-off goals `wire_length_TopMetal1_um`, `wire_length_TopMetal2_um`) | run 31 | met |
-| Search over all half-chip phases | <= 27,000 cycles | 25,865 cycles | run 31 (bench, test=workload) | met |
-| Slot boundary to first correlation | <= 64 core cycles | 36 at N = 6 (bench), 46 at N = 10 (unit bench) | run 31, `make unit` in CI | met |
-| Core utilisation at RTL freeze | 53% | 53.0% at the floorplan of the frozen netlist; 52.5% final (cell and macro area over the core) | spec 12.2, run 31 | met |
-| Placed cells | about 32,000 (estimate) | 88,398 cells in the final netlist | run 31 | above the estimate, see `runs/06_six_channels.rst` |
-| Testbench and mutants | bench passes; 85% of 30 and 70% of 20 mutants caught | twelve runs pass (17 of 17 bench items); 28 of 30 and 15 of 20 caught | run 31 | met |
-| RTL coverage | 90% of lines and of branches | 99.3% of lines, 97.8% of branches | run 31 | met |
-| Scan shift and MBIST on the final netlist | pass | scan shift through four chains of 2,251 flops at both spi_cs_n levels (`make scan_final`); MBIST and the other bench runs in gate-level simulation (`gatesim`, 24 of 24) | run 31 | met |
-| No control output unknown after reset (four-state) | pass | passes on the final netlist (`make xcheck_final`) | run 31 | met |
-| DRC with seal ring and fill | no marker | 0 markers (`drc`, 3 of 3 items; the kit's extra rules are left out, see below) | run 31 | met |
-| LVS | pass | passes, 27 of 27 items (SRAMs, pads and bond pads are the kit's black boxes) | run 31 | met |
-| Sign-off record | `runs/signoff.csv` | 19 figures written by `--record` | run 31 | met |
-| SIGNOFF PASS | PASS | `SIGNOFF PASS caorle_chip: 28 passed` (lock, frozen, rebuilt, levels, faults and record not applicable); `signoff lock` in the project passes | run 31 | met |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty | 117.5 MHz (8.51 ns) | setup slack +0.065 ns (func and mbist, slow); shift +18.22 ns | +0.133 ns; shift +18.51 ns | met |
+| Hold, 50 ps uncertainty, every corner | >= 0 | +0.031 ns fast (shift), +0.036 fast (func, mbist), +0.055 typical, +0.075 slow | +0.034 ns fast, +0.078 typical, +0.108 slow | met |
+| Hold cells | fewer than 2,600 (DR-8) | 867 | 745 | met |
+| Core clock skew, timed sink pairs, derates and common-path credit | 0.6 ns | 0.440 ns slow (0.612 without the credit, 0.281 without derates); typical 0.288, fast 0.234 (`make skew`) | 0.466 ns slow (0.635, 0.292); typical 0.287, fast 0.206; run 25 0.741 ns | met |
+| Workload clock power (release 1.1 target) | 23.0 mW | 19.06 mW (sign-off `clock_power_mw`; `make clock_split` 19.08 mW, of which padding 2.70 mW in 2,973 padding cells, 3,061 delay cells with the SRAM clock delays and test clock chains) | 28.81 mW (padding 11.78 mW in 4,235 padding cells, 4,358 delay cells; `runs/31_clock_split.rst`) | met |
+| Idle standard-cell power (release 1.1 target) | 5.5 mW | 4.65 mW (`make idle_ratio`; ungated clk_core tree 2.56 mW in 296 cells) | 6.91 mW (ungated tree 4.78 mW in 465 cells) | met |
+| Idle standard-cell power against full load | <= 15% | 9.0% (4.65 of 51.66 mW) | 11.3% (6.91 of 61.43 mW); run 25 10.0%, run 15 30.6% | met |
+| Static IR drop at 1.25 x virus power | 24 mV | VDD 5.13 mV, VSS 4.10 mV (`make ir_maps`, maps `runs/46_ir_vdd.png`, `runs/46_ir_vss.png`, on a common 0.5 mV scale `runs/46_ir_vdd_fine.png`, `runs/46_ir_vss_fine.png`); sign-off's `ir` 0.34% against 1.6%; without the column straps VDD 6.63 mV, VSS 5.74 mV (`make ir_without_straps`) | VDD 5.72 mV, VSS 4.66 mV (`runs/31_ir_*.png`); without the straps 7.37 and 6.22 mV | met |
+| Clock pin slew | 150 ps | 126 ps (sign-off `clock_slew_ps`) | 109 ps | met |
+| Slew, capacitance and fanout | kit and SDC limits | pass in every mode and corner (`electrical`, 28 of 28) | pass | met |
+| Clock port skew and clock slew | sign-off limits | pass in every mode (`clocks`, 27 of 27) | pass | met |
+| Signals on Metal1 to Metal5 | no wire on TopMetal1 or TopMetal2 | 0 um on each (sign-off goals `wire_length_TopMetal1_um`, `wire_length_TopMetal2_um`; goals 4 of 4) | 0 um | met |
+| Search over all half-chip phases | <= 27,000 cycles | 25,865 cycles (bench, test=workload) | 25,865 | met |
+| Slot boundary to first correlation | <= 64 core cycles | 36 at N = 6 (bench), 46 at N = 10 (unit bench, `make unit` in CI) | 36, 46 | met |
+| Core utilisation at RTL freeze | 53% | 53.0% at the floorplan (the same synthesised netlist as release 1.0); 51.2% final (cell and macro area over the core) | 53.0% at the floorplan, 52.5% final | met |
+| Placed cells | about 32,000 (estimate) | 87,229 | 88,398 | above the estimate, see `runs/06_six_channels.rst` |
+| Testbench and mutants | bench passes; 85% of 30 and 70% of 20 mutants caught | twelve runs pass (17 of 17 bench items); 28 of 30 and 15 of 20 caught | the same | met |
+| RTL coverage | 90% of lines and of branches | 99.3% of lines, 97.8% of branches | the same | met |
+| Scan shift and MBIST on the final netlist | pass | scan shift through four chains of 2,251 flops at both spi_cs_n levels (`make scan_final`); MBIST and the other bench runs in gate-level simulation (`gatesim`, 24 of 24) | the same | met |
+| No control output unknown after reset (four-state) | pass | passes on the final netlist (`make xcheck_final`) | passes | met |
+| DRC with seal ring and fill | no marker | 0 markers (`drc`, 3 of 3 items; the kit's extra rules are left out, see below) | 0 markers | met |
+| LVS | pass | passes, 27 of 27 items (SRAMs, pads and bond pads are the kit's black boxes) | passes, 27 of 27 | met |
+| Sign-off record | `runs/signoff.csv` | 19 figures written by `--record` (run 46's record) | 19 figures | met |
+| SIGNOFF PASS | PASS | `SIGNOFF PASS caorle_chip: 28 passed`; `make release`: `SIGNOFF PASS caorle_chip: 29 passed` (lock, frozen, rebuilt, levels, faults not applicable); `signoff lock` passes | 28 passed; release 29 passed | met |
 
 Closed: specification and interface (`doc/`), review table with the tests that cover each
 finding (`doc/design_review.rst`, with the reviews of the idle gating as R3, of the register
-gates as R4, of the clock trunk as R5 and of the partner padding as R6), bit-exact reference model and vectors, RTL,
-self-checking bench with every mutant survivor answered (`runs/10_bench_mutants.rst`) and the
-two interface hazards as directed runs (test=release_start, test=last_busy), constraints for
-modes func, shift and mbist, the flow from RTL to a finished GDS with the clock trunk, the ECO,
-clock slew and hold patch stages (`make gds`), wire RC fitted to extraction
-(`runs/16_parasitics.rst`), setup and hold in every mode and corner, the core clock skew, the
-idle ratio, crossings, DRC with seal ring and fill, LVS, equivalence, gate-level simulation,
-electrical limits, clock slew and port skew, the power grid and IR drop with its maps
-(`runs/31_ir_*.png`), the sign-off record (`runs/signoff.csv`), the hand-off views
+gates as R4, of the clock trunk as R5 and of the partner padding as R6), bit-exact reference
+model and vectors, RTL, self-checking bench with every mutant survivor answered
+(`runs/10_bench_mutants.rst`) and the two interface hazards as directed runs
+(test=release_start, test=last_busy), constraints for modes func, shift and mbist, the flow
+from RTL to a finished GDS with the clock trunk, the partner padding, the ECO, clock slew and
+hold patch stages (`make gds`), wire RC fitted to extraction (`runs/16_parasitics.rst`),
+setup and hold in every mode and corner, the core clock skew, the idle ratio, both power
+targets of release 1.1, crossings, DRC with seal ring and fill, LVS, equivalence, gate-level
+simulation, electrical limits, clock slew and port skew, the power grid and IR drop with its
+maps (`runs/46_ir_*.png`), the sign-off record (`runs/signoff.csv`), the hand-off views
 (`make handoff`, `doc/integration.rst` section 8) and the pad table (`doc/integration.rst`
 section 2, generated by `scripts/pad_table.tcl`).
 
-Open: release 1.1 (above), whose run 43 misses stand in `signoff/pending` (routing, parasitics
-and LVS on the one open trunk net, and the core clock skew that `make skew` could not read on
-it), each with run 44's figure where it has one. No sign-off item of release 1.0 is open. The placed-cell count (88,398) stays far above the outline's estimate of about 32,000 (`runs/06_six_channels.rst`). The kit's extra DRC rules are left out
-(`[decks] extra_rules = false`, as the command allows above 10,000 cells): two of their decks
-ran for over two hours on run 19 without ending. The clock trunk leaves these limits, listed in
-the review (R5): the hub stands 122 um below the core centre, under T, so the acquisition tree
-reaches 1,215 um north, over half the core; in release 1.0 the padding cells that balance the
-sub-trees (4,358) draw 11.8 mW of the 28.8 mW of workload clock power (`runs/31_clock_split.rst`);
-and the double-width rule covers Metal4 and Metal5 only, after run 30 showed it on every layer
-leaving a trunk net open. The review of the release 1.1 flow (R6) lists its own limits: the
-padding closes only upward, the SRAM clock delays and test clock chains still run in idle
-(0.33 mW in run 44's estimate), and an SRAM counts as one node in the padding targets. Known limitations
-of the design are listed in section 14 of the specification.
+Open: no sign-off item, and `signoff/pending` is empty. The placed-cell count (87,229) stays
+far above the outline's estimate of about 32,000 (`runs/06_six_channels.rst`). The kit's
+extra DRC rules are left out (`[decks] extra_rules = false`, as the command allows above
+10,000 cells): two of their decks ran for over two hours on run 19 without ending. The clock
+trunk leaves these limits, listed in the review (R5): the hub stands 122 um below the core
+centre, under T, so the acquisition tree reaches 1,215 um north, over half the core, and its
+sub-tree is the deepest (3.232 ns at the slow corner in run 46), so its timed partners are
+padded towards it; and the double-width rule covers Metal4 and Metal5 only, after run 30
+showed it on every layer leaving a trunk net open. The review of the release 1.1 flow (R6)
+lists its own limits: the padding closes only upward, the SRAM clock delays and test clock
+chains still run in idle (0.32 mW of run 46's 2.78 mW idle clock network), and an SRAM counts
+as one node in the padding targets. Release 1.1's setup slack (+0.065 ns) is half of release
+1.0's (+0.133 ns). Its worst path, in run 46, runs from `u_tracking.u_sequencer.mix_valid` on the ungated
+tree (clock at 2.934 ns, slow corner) to channel 0's accumulator `sum_q[1][21]`, whose clock
+arrives at 2.494 ns, so the capture comes 0.44 ns before the launch; the flop drives 108 fF
+with a 0.56 ns slew. Known limitations of the design are listed in
+section 14 of the specification.
 
 ## Layout of the repository
 
@@ -135,8 +146,8 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected 
 `signoff run --early` on the placed database, the floorplan and scan check
 (`scripts/check_floorplan`), the four-state reset check (`make xcheck`) and the scan shift
 simulation (`make scan`). `.ci/run` calls it, and it passed from a clean clone with an empty
-HOME in 17 minutes (1,009 s) at commit 4fba95a (7 passed, 0 failed), beside the routing of run
-44 on the same 15 cores; alone it took 14 minutes (817 s) at commit 3750cdf.
+HOME in 17 minutes (1,036 s) at commit 6fe0545 (7 passed, 0 failed), beside run 46's ECO
+stages on the same 15 cores; alone it took 14 minutes (817 s) at commit 3750cdf.
 
 `make signoff` rebuilds the chip to its finished GDS (`make gds`: flow with the clock trunk;
 the ECO stage, the clock slew patch and the hold patch on the routed database, each on
@@ -149,12 +160,18 @@ IR maps at 1.25 times the virus power on the 24 mV scale and on a common 0.5 mV 
 (`make ir_maps`), the same maps for a copy of the final database without the column straps
 (`make ir_without_straps`), the clock insertion split into pad, trunk, gate, sub-tree and
 padding (`make insertion`) and the clock power by class and sub-tree in both windows
-(`make clock_split`). It fails if any of them fails, and takes about three hours on 15
-cores (run 31: 10:29 to 13:20 UTC to the end of sign-off, 2 hours to the GDS, of which detailed routing 42 minutes, and 50 minutes of sign-off), outside CI. The kit's extra DRC rules are left out
+(`make clock_split`). It fails if any of them fails, and takes 2 hours 43 minutes to 3 hours
+10 minutes on 15 cores, outside CI: run 31 3 h 10 min (10:29 to 13:39 UTC; 2 hours to the GDS, of
+which detailed routing 42 minutes), run 43 2 h 55 min, run 45 2 h 43 min and run 46 2 h 52 min (04:05 to 06:57 UTC,
+beside `make release`, `make handoff` and `make model_derate` after its sign-off verdict).
+The kit's extra DRC rules are left out
 (`[decks] extra_rules = false` in `signoff/caorle_chip.toml`), as the command allows above
 10,000 cells, because two of their decks ran for over two hours on run 19 without ending.
 `make release` then runs the sign-off again on the same build with the release bars
-(`--release`), comparing its figures with the record that `make signoff` wrote.
+(`--release`), comparing its figures with the record that `make signoff` wrote; it took 48
+minutes on run 31 and 50 minutes (2,979 s, 06:38 to 07:28 UTC) on run 46, started as soon as the recording run's verdict
+was printed, beside the project checks that follow it. A release therefore takes about three
+and a half to four hours from a clean clone.
 `make handoff` then writes the hand-off views (GDS, LEF, Liberty at three corners, netlists,
 SPEF, SDC per mode) with a manifest and reads each back, and `make model_derate` compares the
 timing models with the netlist, with and without the derates.
@@ -164,6 +181,21 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make g
 `make picture`, `make layout_picture`, `make eco`, `make hold` (ECO and both patch stages). The model's self-test is
 `python3 tests/model/test_model.py`, and `python3 tests/cases/generate_cases.py` remakes the
 vectors.
+
+## Release 1.1
+
+Release 1.1 is commit 8d9479d, built by run 46: one `make signoff` from a clean clone on an
+empty build folder, with an empty HOME, at the pinned thread counts, with no stage resumed or
+mended, from 04:05 to 06:57 UTC (2 hours 52 minutes). Its own sign-off run ended `SIGNOFF PASS
+caorle_chip: 28 passed`, and every project check passed. `make release` on the same build
+ended `SIGNOFF PASS caorle_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels,
+faults` in 50 minutes (06:38 to 07:28 UTC). `make handoff` wrote and read back the 13 views with 0 failures in
+250 s, and `make model_derate` ran on them (`doc/integration.rst` section 8). To rebuild
+release 1.1, check out commit 8d9479d in a clean clone, run `make signoff` on an empty build
+folder, and then, on the same build, `make release`, `make handoff` and `make model_derate`.
+The commits after 8d9479d change the documents, the run record and the pending list, and one
+report line of the clock slew patch (6fe0545: its worst slew reads `none` when no clock pin is
+over the limit, where it printed 0.0000); no cell, wire or check of the chip.
 
 ## Release 1.0
 
