@@ -26,7 +26,7 @@ SIGNOFF_CONFIG := signoff/caorle_chip.toml
 
 .PHONY: all synth floorplan global_place place cts global_route route finish gds early check timing picture layout_picture \
         ci ci_signoff unit clean_flow signoff signoff_run scan_final xcheck_final skew idle_ratio ir_maps \
-        ir_without_straps insertion clock_split release
+        ir_without_straps insertion clock_split release spare_check spare_check_placed spare_check_bad spares_plan
 
 all: place
 
@@ -145,7 +145,7 @@ INSERTION    = INSERTION_ODB=$(RESULTS)/6_final.odb INSERTION_CORNER=$(1) INSERT
 
 # The steps that read nothing of the sign-off run go beside it, and those that
 # read its parasitics and drop maps follow it.
-SIGNOFF_BESIDE = scan_final xcheck_final idle_ratio
+SIGNOFF_BESIDE = scan_final xcheck_final idle_ratio spare_check
 SIGNOFF_AFTER  = skew ir_maps ir_without_straps insertion clock_split
 STEP_LOGS      = $(BUILD)/signoff-steps
 
@@ -172,6 +172,14 @@ RELEASE_OUT := $(BUILD)/signoff/release
 release:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(RESULTS) --release --out $(RELEASE_OUT)
 
+# Every DRC deck of the kit, the extra rules too, once on a release's GDS. It
+# runs beside make signoff as soon as the GDS exists and can take hours, so
+# make signoff does not wait for it.
+EXTRA_DRC_OUT := $(BUILD)/signoff/extra_drc
+.PHONY: extra_drc
+extra_drc:
+	signoff run signoff/caorle_chip_extra_drc.toml -D flow=$(RESULTS) --only drc --out $(EXTRA_DRC_OUT)
+
 # Scan shift through every chain, and the four-state reset check, on the
 # final database and netlist
 scan_final:
@@ -179,6 +187,33 @@ scan_final:
 
 xcheck_final:
 	tests/xcheck/run_xcheck.sh $(RESULTS)/6_final.v
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Every planned spare in the final database, in its place, on its master,
+# with tied inputs and open outputs. The placed database is checked in CI,
+# with damaged copies that must fail.
+SPARE_PLAN := flow/spares.csv
+SPARE_CHECK = SPARES_ODB=$(1) SPARES_PLAN=$(SPARE_PLAN) SPARES_REPORT=$(2) \
+              openroad -no_init -no_splash -exit scripts/check_spares.tcl
+
+spare_check:
+	mkdir -p $(OWN_OUT)
+	$(call SPARE_CHECK,$(RESULTS)/6_final.odb,$(OWN_OUT)/spares.rpt)
+
+spare_check_placed:
+	mkdir -p $(OWN_OUT)
+	$(call SPARE_CHECK,$(RESULTS)/3_place.odb,$(OWN_OUT)/spares_placed.rpt)
+
+spare_check_bad:
+	SPARES_BAD_OUT=$(BUILD)/spares_bad tests/spares/run_bad.sh $(RESULTS)/3_place.odb
+
+# The plan is made again from a floorplan only when the floorplan changes.
+spares_plan:
+	SPARES_ODB=$(RESULTS)/2_floorplan.odb SPARES_PLAN=$(SPARE_PLAN) \
+	  SPARES_HUB="$$(sed -n 's/^export CLOCK_HUB *= *//p' flow/config.mk)" \
+	  openroad -no_init -no_splash -exit scripts/spares_plan.tcl
 
 # Core clock skew between timed sink pairs at each corner, on the parasitics
 # that sign-off extracted and the flow's cell Liberty, which sign-off times
@@ -312,7 +347,7 @@ picture:
 # Every step runs, so one failure does not hide the others. The simulation
 # steps run beside the flow, which holds 8 of the 15 cores.
 CI_SIDE_STEPS = ci_signoff unit
-CI_FLOW_STEPS = place early check xcheck scan
+CI_FLOW_STEPS = place early check xcheck scan spare_check_placed spare_check_bad
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
@@ -343,6 +378,7 @@ unit:
 	python3 tests/model/test_model.py
 	tests/unit/acquisition/run_unit.sh
 	tests/unit/tracking/run_unit.sh
+	BUILD=$(BUILD) tests/formal/run_formal.sh
 
 clean_flow:
 	rm -rf $(FLOW_WORK)

@@ -871,6 +871,14 @@ boundary, the dump starts up to 3 cycles later. At most four samples arrive
 during the pause, which the eight-word FIFO holds, and the channels drain the
 backlog at one sample a cycle.
 
+The dump shift selects the next value of every sum bit, 240 in each channel at
+N = 6. Each channel takes it from a register of its own in the sequencer,
+loaded a cycle ahead from the next state of the swap flags and the pipeline
+valid bits, so no logic lies between the register and the fan-out. A single
+combinational shift to all channels set the worst setup path of release 1.1.
+The proof in ``tests/formal/shift_copy.sby`` shows by induction that each copy
+equals the combinational shift in every cycle after reset.
+
 The swap latencies found on the RTL are listed below. The figure at N = 6 is
 derived, not measured. The dump takes 5 cycles less for every two channels
 fewer, so it is the N = 8 figure less 5.
@@ -1284,6 +1292,187 @@ at the other, with 5% early and late derates and with the derate difference on
 their shared tree removed. The target is judged at slow_1p08V_125C. The figures
 without the common-path credit and without derates are reported beside it at
 each corner.
+
+12.6  Spare cells
+=================
+
+Spare cells are placed in the base layers so that a later logic fix can be
+made in metal alone. They stand in 107 clusters of 14 cells (1,498 cells),
+which is 1.7% of the 87,229 placed cells of release 1.1 (run 46). At least 1%
+is required. Each cluster holds 11 spare cells and the three tie cells that
+hold their inputs. The plan is ``flow/spares.csv``, written by
+``scripts/spares_plan.tcl`` (``make spares_plan``) from the floorplan
+database, and ``flow/spares.tcl`` places it at the end of global placement.
+
+Each cluster contains the cells listed below. Inverter, NAND and NOR make
+any gate. The AND-OR-invert and OR-AND-invert cells make a two-level fix in
+one stage, the multiplexer a select or bypass, and the XOR a compare or
+parity bit. The two buffers give a local copy (buf_2) and a driver for a long
+or heavy net (buf_8). The two flops, with and without Q_N, add a state bit or
+a pipeline stage, and they have an asynchronous reset because every register
+of the design has one (section 4).
+
+==================  ==================  =====  ===============  ================
+Function            Cell                Count  Inputs           Tie cell
+==================  ==================  =====  ===============  ================
+Flop, reset, Q_N    sg13g2_dfrbp_1      1      D CLK RESET_B    tielo_0
+Flop, reset         sg13g2_dfrbpq_1     1      D CLK RESET_B    tielo_0
+Buffer              sg13g2_buf_2        1      A                tielo_0
+Buffer              sg13g2_buf_8        1      A                tielo_0
+Inverter            sg13g2_inv_1        1      A                tielo_1
+NAND                sg13g2_nand2_1      1      A B              tielo_1
+NOR                 sg13g2_nor2_1       1      A B              tielo_1
+AND-OR-invert       sg13g2_a21oi_1      1      A1 A2 B1         tielo_1
+OR-AND-invert       sg13g2_o21ai_1      1      A1 A2 B1         tielo_2
+Multiplexer         sg13g2_mux2_1       1      A0 A1 S          tielo_2
+XOR                 sg13g2_xor2_1       1      A B              tielo_2
+Tie low             sg13g2_tielo        3      none             eight pins each
+==================  ==================  =====  ===============  ================
+
+A cluster is three rows high and 30.2 um wide (the two flops and the first
+tie cell in its bottom row), with one free site between cells. Its cells are
+named ``spare_<cluster>_<function>_<n>`` and its tie cells
+``spare_<cluster>_tielo_<n>``, so every spare matches ``spare_*``.
+
+Sites
+-----
+
+The core is divided into 11 by 11 squares of 199.0 by 198.6 um, and one
+cluster is placed in each square that holds rows (100 of 121). The squares
+left out lie inside an SRAM and its halo. From the centre of a square its
+farthest corner is 141 um away, so every row lies within 150 um of a
+cluster. A cluster that has to move from its centre (halo, keep-out) can
+leave a row further out, so the generator samples every fourth row each
+10 um and adds a cluster at the farthest sample until every sample is within
+150 um. It added none, and the farthest sample is 143.2 um from a cluster.
+
+The control logic takes most logic fixes, so seven clusters more are placed
+where its cells lie in run 46 (3_place.odb). Each site is the centre of a
+100 um bin that holds many of the unit's cells, and the cluster stands
+within 50 um of it.
+
+====================  ===================================  =============  ================
+Unit                  Instance                             Site (um)      Cells in the bin
+====================  ===================================  =============  ================
+Register file         ``u_core.u_reg_file``                (1387, 1187)   52 of 428
+Register file         ``u_core.u_reg_file``                (1687, 1187)   45 of 428
+Slot sequencer        ``u_core.u_tracking.u_sequencer``    (887, 1187)    76 of 458
+Loop processor        ``u_core.u_tracking.u_loop``         (937, 887)     84 of 2,074
+Loop processor        ``u_core.u_tracking.u_loop``         (637, 1087)    80 of 2,074
+Acquisition control   ``u_core.u_acquisition``             (1287, 1987)   78 of 727
+Acquisition control   ``u_core.u_acquisition``             (1187, 1787)   48 of 727
+====================  ===================================  =============  ================
+
+The acquisition controller is counted without its sub-blocks (FFT datapath,
+crossbar, capture, peak search). No cluster stands in these places:
+
+- an SRAM halo (40 um, section 12.3) or a placement blockage,
+- the clock hub block, kept clear 80 um around the hub at (1432, 1310) um,
+  where the hub buffers, the 41 clock gates and their buf_16 drivers stand
+  (section 12.5),
+- the trunk, kept clear 25 um either side of the line from its first stage
+  to the hub. The trunk and hub are placed after the spares, and the
+  legaliser needs this room beside them.
+
+Clusters also stay one row height apart. The clusters are listed below by
+the lower-left corner of their bottom row, as the plan places them.
+
+=======  =============  ========  ========  =======  =============  ========  ========  =======  =============  ========  ========
+Cluster  Site           x (um)    y (um)    Cluster  Site           x (um)    y (um)    Cluster  Site           x (um)    y (um)
+=======  =============  ========  ========  =======  =============  ========  ========  =======  =============  ========  ========
+c00      grid           1019.52   434.70    c36      grid           822.72    1028.16   c72      grid           1614.72   1625.40
+c01      grid           1153.92   434.70    c37      grid           1019.52   1028.16   c73      acquisition    1173.12   1780.38
+c02      grid           1816.32   434.70    c38      grid           1216.32   1028.16   c74      grid           424.32    1825.74
+c03      grid           1686.72   442.26    c39      grid           1417.92   1028.16   c75      grid           621.12    1825.74
+c04      grid           424.32    502.74    c40      grid           1614.72   1028.16   c76      grid           822.72    1825.74
+c05      grid           621.12    502.74    c41      grid           1816.32   1028.16   c77      grid           1019.52   1825.74
+c06      grid           822.72    502.74    c42      grid           2013.12   1028.16   c78      grid           1216.32   1825.74
+c07      grid           1417.92   502.74    c43      grid           2214.72   1028.16   c79      grid           1417.92   1825.74
+c08      grid           2013.12   502.74    c44      grid           2411.52   1028.16   c80      grid           1614.72   1825.74
+c09      grid           2214.72   502.74    c45      loop           621.12    1081.08   c81      grid           1816.32   1825.74
+c10      grid           2411.52   502.74    c46      sequencer      870.72    1183.14   c82      grid           2013.12   1825.74
+c11      grid           424.32    631.26    c47      register file  1369.92   1183.14   c83      grid           2214.72   1825.74
+c12      grid           621.12    631.26    c48      register file  1672.32   1183.14   c84      grid           2411.52   1825.74
+c13      grid           822.72    631.26    c49      grid           1393.92   1217.16   c85      acquisition    1273.92   1980.72
+c14      grid           1019.52   631.26    c50      grid           424.32    1228.50   c86      grid           1067.52   2022.30
+c15      grid           1216.32   631.26    c51      grid           621.12    1228.50   c87      grid           1216.32   2022.30
+c16      grid           1417.92   631.26    c52      grid           822.72    1228.50   c88      grid           1417.92   2022.30
+c17      grid           1816.32   631.26    c53      grid           1019.52   1228.50   c89      grid           1614.72   2022.30
+c18      grid           2013.12   631.26    c54      grid           1216.32   1228.50   c90      grid           1768.32   2022.30
+c19      grid           2214.72   631.26    c55      grid           1614.72   1228.50   c91      grid           424.32    2222.64
+c20      grid           2411.52   631.26    c56      grid           1816.32   1228.50   c92      grid           621.12    2222.64
+c21      grid           1633.92   642.60    c57      grid           2013.12   1228.50   c93      grid           822.72    2222.64
+c22      grid           424.32    831.60    c58      grid           2214.72   1228.50   c94      grid           1019.52   2222.64
+c23      grid           621.12    831.60    c59      grid           2411.52   1228.50   c95      grid           1216.32   2222.64
+c24      grid           822.72    831.60    c60      grid           1153.92   1425.06   c96      grid           1417.92   2222.64
+c25      grid           1019.52   831.60    c61      grid           424.32    1428.84   c97      grid           1614.72   2222.64
+c26      grid           1216.32   831.60    c62      grid           621.12    1428.84   c98      grid           1816.32   2222.64
+c27      grid           1417.92   831.60    c63      grid           822.72    1428.84   c99      grid           2013.12   2222.64
+c28      grid           1614.72   831.60    c64      grid           1019.52   1428.84   c100     grid           2214.72   2222.64
+c29      grid           1816.32   831.60    c65      grid           1681.92   1428.84   c101     grid           2411.52   2222.64
+c30      grid           2013.12   831.60    c66      grid           1816.32   1428.84   c102     grid           1067.52   2419.20
+c31      grid           2214.72   831.60    c67      grid           2013.12   1428.84   c103     grid           1216.32   2419.20
+c32      grid           2411.52   831.60    c68      grid           2214.72   1428.84   c104     grid           1417.92   2419.20
+c33      loop           923.52    880.74    c69      grid           2411.52   1428.84   c105     grid           1614.72   2419.20
+c34      grid           424.32    1028.16   c70      grid           1216.32   1625.40   c106     grid           1768.32   2419.20
+c35      grid           621.12    1028.16   c71      grid           1417.92   1625.40
+=======  =============  ========  ========  =======  =============  ========  ========  =======  =============  ========  ========
+
+
+Ties and protection
+-------------------
+
+A cluster has 24 spare inputs, and each of its three sg13g2_tielo cells
+drives exactly eight of them, the fanout limit of the cell Liberty. Every
+spare output is left open. Each flop's clock is tied low, so no spare loads
+a clock tree or draws clock power in idle, and its reset is held asserted,
+so its state is known.
+
+The spares are placed FIRM on row sites of the row's orientation, and
+``flow/spares.tcl`` stops the flow on a spare off a row or site, or on one
+that overlaps a macro, a blockage, a fixed cell or another spare. It writes
+what it placed to ``3_3_spares.csv`` in the flow's reports. Every spare
+other than the flops, every tie cell and every tie net is dont_touch. The
+flops are only fixed, because the tree builder stops on a dont_touch
+register (ODB-0370). The later stages leave the spares alone for these
+reasons:
+
+- Resizing, buffering and buffer removal (repair_design, repair_timing,
+  remove_buffers) skip dont_touch cells and nets, and no timing path
+  runs through a spare, since its inputs are constant and its outputs open.
+- Detailed placement, improve_placement and optimize_mirroring move only
+  cells that are not fixed.
+- The tree builder and the clock schedule (section 12.5) build and pad only
+  clock nets, which no spare flop is on.
+- The ECO, clock slew and hold stages lock, size up and legalise only cells
+  that are PLACED, and insert buffers only on violating nets.
+
+Note that odb refuses to disconnect a pin from a dont_touch net (ODB-0372),
+so a metal fix first clears dont_touch on the spare and its tie net.
+
+Scan
+----
+
+The spares are placed after the scan chains are stitched, and both flops
+are non-scan cells without SCD or SCE, so they are neither replaced by scan
+flops nor stitched. The scan shift test (``make scan``, ``make scan_final``)
+lists them by name and count (214) and fails on any other flop that is off
+the chains.
+
+Checks
+------
+
+``make spare_check`` reads the final database and the plan and writes each
+cluster with its cells, place and tie connections to
+``build/owncheck/spares.rpt``. It fails when a planned spare is missing,
+moved, resized, not fixed or not dont_touch, when an input is not driven by
+a tie cell, when a tie cell drives more than eight pins, when an output is
+connected, or when a ``spare_*`` cell is not in the plan. It runs beside
+sign-off in ``make signoff``. CI runs the same check on the placed database
+(``make spare_check_placed``), and ``make spare_check_bad`` makes copies of
+that database with one spare removed, moved, resized, untied and connected,
+and one spare flop renamed, and expects each to fail the spare check or the
+scan chain trace.
 
 *****************
 13  Verification

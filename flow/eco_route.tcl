@@ -210,15 +210,16 @@ foreach pin [violating_pins max_capacitance slow $work_dir/capacitance_left.rpt]
 }
 
 # Routing the repaired nets cost up to 0.06 ns of setup slack against the
-# estimate, so setup is repaired with 0.10 ns to spare.
-repair_timing -setup -setup_margin 0.10 -skip_buffer_removal -verbose
+# estimate. Setup is repaired with 0.18 ns to spare, so that 0.10 ns remains
+# at sign-off for later metal-only patches.
+repair_timing -setup -setup_margin 0.18 -skip_buffer_removal -verbose
 
 # Repair can stop short on a path through small buffers that drive long
 # nets (run 29: one BIST compare path 0.16 ns short on the extraction, behind
 # buf_1 and buf_2 stages). Every cell on a path still short of the margin
 # whose output edge is slower than 0.30 ns takes the next size of its kind.
 set resized_for_setup 0
-foreach path [find_timing_paths -path_delay max -slack_max 0.10 -group_path_count 1000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max 0.18 -group_path_count 1000 -endpoint_path_count 1] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output"} continue

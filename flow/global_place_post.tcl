@@ -25,3 +25,9 @@ report_worst_slack -max -digits 3 > $report_dir/3_3_wns.rpt
 report_tns -digits 3 >> $report_dir/3_3_wns.rpt
 report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $report_dir/3_3_endpoints.rpt
 report_checks -path_delay max -fields {fanout cap slew} -digits 3 > $report_dir/3_3_worst_path.rpt
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# After the stitch, so the spare flops stay off the scan chains
+source [file join $flow_dir spares.tcl]

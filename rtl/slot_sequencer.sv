@@ -30,7 +30,7 @@ module slot_sequencer #(
   output logic [31:0]             shadow_data,
   input  logic [NUM_CHANNELS-1:0] step_busy,
   output logic                    swap_copy,
-  output logic                    chain_shift,
+  output logic [NUM_CHANNELS-1:0] chain_shift,
   input  logic [95:0]             chain_head,
 
   // Slot configuration to the sample domain
@@ -188,7 +188,6 @@ module slot_sequencer #(
 
   assign pipeline_empty = !stream_valid && !mix_valid && !accumulate_valid;
   assign shift_now      = swap_pending && (dump_started || pipeline_empty);
-  assign chain_shift    = shift_now;
   assign swap_copy      = shift_now && !dump_started;
   assign resume_ok      = !swap_pending || (shift_now && (dump_index >= 8'(RESUME_INDEX)));
 
@@ -538,6 +537,53 @@ module slot_sequencer #(
   assign shadow_data = schedule_dout;
 
   // --------------------------------------------------------------------------
+  // Dump shift to the channels
+  // --------------------------------------------------------------------------
+  // Each channel takes its own registered copy of shift_now, computed a cycle
+  // ahead from the next state of its terms. A single combinational shift_now
+  // fanned out to every sum bit of all channels and set the worst setup path.
+  logic                    swap_pending_next;
+  logic                    dump_started_next;
+  logic                    shift_next;
+
+  assign swap_pending_next = (shift_now && (dump_index == 8'(DUMP_WORDS - 1))) ? 1'b0
+                           : (boundary || swap_pending);
+  assign dump_started_next = shift_now || (!boundary && dump_started);
+  assign shift_next        = swap_pending_next
+                          && (dump_started_next || (!fifo_pop && !stream_valid && !mix_valid));
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_shift
+    (* keep *) logic shift_copy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shift_copy <= 1'b0;
+      end else begin
+        shift_copy <= shift_next;
+      end
+    end
+
+    assign chain_shift[c] = shift_copy;
+  end
+
+`ifdef FORMAL
+  logic formal_started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    formal_started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!formal_started) begin
+      assume (!rst_n);
+    end
+    if (rst_n) begin
+      shift_copies: assert (chain_shift == {NUM_CHANNELS{shift_now}});
+    end
+  end
+`endif
+
+  // --------------------------------------------------------------------------
   // Channel clock enables
   // --------------------------------------------------------------------------
   // A swap clocks a channel only if it, or a channel above it on the dump
@@ -577,7 +623,7 @@ module slot_sequencer #(
       sums_used <= '1;
     end else if (dump_done) begin
       sums_used <= '0;
-    end else if (!chain_shift) begin
+    end else if (!shift_now) begin
       sums_used <= sums_used | channel_clock_enable;
     end
   end

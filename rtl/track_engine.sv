@@ -90,7 +90,7 @@ module track_engine #(
   logic [31:0]             shadow_data;
   logic [NUM_CHANNELS-1:0] step_busy;
   logic                    swap_copy;
-  logic                    chain_shift;
+  logic [NUM_CHANNELS-1:0] chain_shift;
   logic [95:0]             chain [NUM_CHANNELS + 1];
 
   logic                    lp_request;
@@ -235,7 +235,7 @@ module track_engine #(
       .shadow_data      (shadow_data),
       .step_busy        (step_busy[c]),
       .swap_copy        (swap_copy),
-      .chain_shift      (chain_shift),
+      .chain_shift      (chain_shift[c]),
       .chain_in         (chain[c + 1]),
       .chain_out        (chain[c])
     );

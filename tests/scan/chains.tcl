@@ -29,6 +29,7 @@ proc next_link {net pad depth} {
 }
 
 set out [open $::env(SCAN_CHAINS) w]
+set stitched [dict create]
 for {set chain 0} {$chain < 4} {incr chain} {
   set pad    u_pad_scan_out_$chain
   set net    [[[$block findInst u_pad_scan_in_$chain] findITerm p2c] getNet]
@@ -38,8 +39,37 @@ for {set chain 0} {$chain < 4} {incr chain} {
     if {$link eq {}} { error "chain $chain is broken after $length flops at net [$net getName]" }
     if {[lindex $link 0] eq "pad"} break
     incr length
+    dict set stitched [[lindex $link 1] getName] 1
     set net [[[lindex $link 1] findITerm Q] getNet]
   }
   puts $out "$chain $length"
 }
 close $out
+
+# ----------------------------------------------------------------------------
+# Flops off the chains
+# ----------------------------------------------------------------------------
+# Only the spare flops (spare_*) may stay off the chains. Clock gates and
+# SRAMs are not flops.
+set spares {}
+set loose {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match *lgcp* [$master getName]]} continue
+  if {![$master isSequential] && [$master findMTerm CLK] eq "NULL"} continue
+  if {[dict exists $stitched [$inst getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares [$inst getName]
+  } else {
+    lappend loose [$inst getName]
+  }
+}
+set stream [open $::env(SCAN_SPARES) w]
+foreach name [lsort $spares] {
+  puts $stream $name
+}
+close $stream
+puts "scan: [llength $spares] spare flops off the chains"
+if {[llength $loose]} {
+  error "[llength $loose] flops are neither on a chain nor spares: [lrange [lsort $loose] 0 9]"
+}

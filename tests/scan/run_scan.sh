@@ -10,9 +10,11 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 mkdir -p $out
 
-SCAN_ODB=$odb SCAN_NETLIST=$out/netlist.v SCAN_CHAINS=$out/chains.txt \
+SCAN_ODB=$odb SCAN_NETLIST=$out/netlist.v SCAN_CHAINS=$out/chains.txt SCAN_SPARES=$out/spare_flops.txt \
   openroad -no_init -no_splash -exit tests/scan/chains.tcl > $out/chains.log 2>&1 \
   || { tail -5 $out/chains.log; exit 1; }
+grep '^scan: ' $out/chains.log
+[ -s $out/spare_flops.txt ] && sed 's/^/scan: spare flop /' $out/spare_flops.txt
 set -- $(awk '{printf "+length%s=%s ", $1, $2}' $out/chains.txt)
 
 # A run-time copy of the kit's cell models with 100 ps on each flop's output:

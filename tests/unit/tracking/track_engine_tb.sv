@@ -376,6 +376,27 @@ module track_engine_tb #(
   end
 
   // --------------------------------------------------------------------------
+  // Dump shift copies
+  // --------------------------------------------------------------------------
+  // Each channel's registered shift must equal the sequencer's combinational
+  // shift_now in every cycle.
+  int shift_cycles    = 0;
+  int shift_mismatches = 0;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (dut.u_sequencer.shift_now) shift_cycles++;
+      if (dut.u_sequencer.chain_shift !== {NUM_CHANNELS{dut.u_sequencer.shift_now}}) begin
+        if (shift_mismatches < 5) begin
+          $display("BENCH FAIL shift copies %b, shift_now %b at %0t",
+                   dut.u_sequencer.chain_shift, dut.u_sequencer.shift_now, $time);
+        end
+        shift_mismatches++;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -559,6 +580,11 @@ module track_engine_tb #(
     end
     if (push_count != expected_entries) begin
       $display("BENCH FAIL push count %0d, expected %0d", push_count, expected_entries);
+      errors++;
+    end
+    $display("shift copies: %0d mismatches over %0d shift cycles", shift_mismatches, shift_cycles);
+    if (shift_mismatches != 0 || shift_cycles == 0) begin
+      $display("BENCH FAIL shift copies");
       errors++;
     end
     if (errors == 0) $display("BENCH PASS");

@@ -68,6 +68,7 @@ e73d730 (release 1.0), as its column says.
 | Slot boundary to first correlation | <= 64 core cycles | 36 at N = 6 (bench), 46 at N = 10 (unit bench, `make unit` in CI) | 36, 46 | met |
 | Core utilisation at RTL freeze | 53% | 53.0% at the floorplan (the same synthesised netlist as release 1.0); 51.2% final (cell and macro area over the core) | 53.0% at the floorplan, 52.5% final | met |
 | Placed cells | about 32,000 (estimate) | 87,229 | 88,398 | above the estimate, see `runs/06_six_channels.rst` |
+| Spare cells beside the placed cells (release 1.2) | at least 1% of placed cells | 1,498 in 107 clusters as planned (1.7% of run 46's placed cells, specification section 12.6); final database: run 48 (`make spare_check`) | none | open until run 48 ends |
 | Testbench and mutants | bench passes; 85% of 30 and 70% of 20 mutants caught | twelve runs pass (17 of 17 bench items); 28 of 30 and 15 of 20 caught | the same | met |
 | RTL coverage | 90% of lines and of branches | 99.3% of lines, 97.8% of branches | the same | met |
 | Scan shift and MBIST on the final netlist | pass | scan shift through four chains of 2,251 flops at both spi_cs_n levels (`make scan_final`); MBIST and the other bench runs in gate-level simulation (`gatesim`, 24 of 24) | the same | met |
