@@ -106,6 +106,61 @@ gds: finish
 	scripts/gds_finish $(RESULTS)/6_final.gds $(RESULTS)/6_finished.gds $(FLOW_WORK)/gds_finish
 
 # ----------------------------------------------------------------------------
+# Metal-only ECO
+# ----------------------------------------------------------------------------
+# make eco_metal PATCH=file reconnects spare cells of a release's routed
+# database and routes the touched nets again, in a flow variant of its own,
+# so the release's results stay as they are. It refuses a release GDS whose
+# base layers differ from the committed record, and fails when the finished
+# GDS does. The release's seal ring and Activ and GatPoly fill are copied
+# into the finished GDS; the metal fill is drawn again.
+ECO_BASE_RESULTS  ?= $(RESULTS)
+ECO_BASE_ODB      ?= $(ECO_BASE_RESULTS)/6_final.odb
+ECO_BASE_SDC      ?= $(ECO_BASE_RESULTS)/6_final.sdc
+ECO_BASE_DEF      ?= $(ECO_BASE_RESULTS)/6_final.def
+ECO_BASE_GDS      ?= $(ECO_BASE_RESULTS)/6_finished.gds
+ECO_BASE_SYNTH    ?= $(ECO_BASE_RESULTS)/1_2_yosys.v
+BASE_DIGEST       ?= runs/rel12_base_digest.txt
+ECO_METAL_VARIANT := eco_metal
+ECO_METAL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/caorle_chip/$(ECO_METAL_VARIANT)
+ECO_METAL_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/caorle_chip/$(ECO_METAL_VARIANT)
+ECO_METAL_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/caorle_chip/$(ECO_METAL_VARIANT)
+ECO_METAL_OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/caorle_chip/$(ECO_METAL_VARIANT)
+ECO_METAL_WORK    := $(FLOW_WORK)/eco_metal
+ECO_METAL_ORFS     = $(ORFS) FLOW_VARIANT=$(ECO_METAL_VARIANT) NUM_CORES=8
+
+.PHONY: eco_metal eco_signoff base_digest digest_test
+eco_metal:
+	@test -n "$(PATCH)" || { echo "eco_metal: name the patch file, make eco_metal PATCH=file"; exit 1; }
+	$(PYTHON) scripts/gds_digest.py compare $(ECO_BASE_GDS) $(BASE_DIGEST)
+	rm -rf $(ECO_METAL_RESULTS) $(ECO_METAL_LOGS) $(ECO_METAL_REPORTS) $(ECO_METAL_OBJECTS) $(ECO_METAL_WORK)
+	mkdir -p $(ECO_METAL_RESULTS) $(ECO_METAL_LOGS) $(ECO_METAL_REPORTS) $(ECO_METAL_OBJECTS) $(ECO_METAL_WORK)
+	cp $(ECO_BASE_SDC) $(ECO_METAL_RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE_SYNTH) $(ECO_METAL_RESULTS)/1_2_yosys.v
+	export ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_PATCH=$(abspath $(PATCH)); \
+	  $(ECO_METAL_ORFS) RUN_SCRIPT=$(PROJECT)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal run
+	$(ECO_METAL_ORFS) do-6_report do-gds
+	scripts/gds_finish $(ECO_METAL_RESULTS)/6_final.gds $(ECO_METAL_WORK)/6_refilled.gds $(ECO_METAL_WORK)/gds_finish
+	$(PYTHON) scripts/gds_base_fill.py $(ECO_METAL_WORK)/6_refilled.gds $(ECO_BASE_GDS) $(ECO_METAL_RESULTS)/6_finished.gds
+	$(PYTHON) scripts/gds_digest.py compare $(ECO_METAL_RESULTS)/6_finished.gds $(BASE_DIGEST)
+	$(PYTHON) scripts/def_changes.py $(ECO_BASE_DEF) $(ECO_METAL_RESULTS)/6_final.def \
+	  $(ECO_METAL_REPORTS)/6_0_eco_metal_nets.txt $(ECO_METAL_REPORTS)/6_0_eco_metal_changes.rpt
+	scripts/check_flow_logs $(ECO_METAL_LOGS)
+
+# Sign-off of the patched chip, with [frozen] against the release's database
+eco_signoff:
+	signoff run signoff/caorle_chip_eco.toml -D flow=$(ECO_METAL_RESULTS) -D release=$(ECO_BASE_RESULTS) \
+	  --out $(BUILD)/signoff/caorle_chip_eco
+
+# Base-layer record of a release, written once from its finished GDS and
+# committed (make base_digest BASE_DIGEST=runs/relNN_base_digest.txt)
+base_digest:
+	$(PYTHON) scripts/gds_digest.py write $(RESULTS)/6_finished.gds $(BASE_DIGEST)
+
+digest_test:
+	$(PYTHON) tests/digest/test_gds_digest.py $(BUILD)/digest_test
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 early:
@@ -379,6 +434,7 @@ unit:
 	tests/unit/acquisition/run_unit.sh
 	tests/unit/tracking/run_unit.sh
 	BUILD=$(BUILD) tests/formal/run_formal.sh
+	$(MAKE) --no-print-directory digest_test
 
 clean_flow:
 	rm -rf $(FLOW_WORK)
