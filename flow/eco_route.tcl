@@ -240,7 +240,9 @@ foreach path [find_timing_paths -path_delay max -slack_max 0.18 -group_path_coun
   }
 }
 puts "eco: $resized_for_setup cells sized up on short setup paths"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+
+# Hold repair keeps the setup margin that later metal-only patches need.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.10 -skip_buffer_removal -verbose
 
 # ----------------------------------------------------------------------------
 # Legalisation of new and resized cells

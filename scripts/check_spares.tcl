@@ -133,6 +133,7 @@ foreach entry $entries {
       }
       set loads [other_pins $net $iterm]
       if {$loads > 8} { problem "$name/$pin: drives $loads pins, above the fanout limit of 8" }
+      if {![$net isDoNotTouch]} { problem "$name/$pin: tie net [$net getName] not dont_touch" }
       foreach other [$net getITerms] {
         if {$other ne $iterm && ![dict exists $planned [[$other getInst] getName]]
             && ![string match spare_* [[$other getInst] getName]]} {

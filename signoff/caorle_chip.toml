@@ -11,3 +11,13 @@ patience = 4                   # time-out multiplier: 88,711 placed cells (run 4
 [decks]
 extra_rules = false
 
+
+# Setup margin that a release leaves for later metal-only patches, at the
+# slow corner in both functional modes
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.10
+
+[[goal]]
+figure = "setup_slack_mbist_slow_1p08V_125C_ns"
+min    = 0.10

@@ -45,6 +45,21 @@ switch $::env(BAD_CASE) {
     $load disconnect
     $load connect $net
   }
+  touchable {
+    [$block findInst spare_c06_a21oi_0] setDoNotTouch 0
+  }
+  unfixed {
+    [$block findInst spare_c07_o21ai_0] setPlacementStatus PLACED
+  }
+  tie_net_touchable {
+    [[[$block findInst spare_c08_tielo_0] findITerm L_LO] getNet] setDoNotTouch 0
+  }
+  overloaded {
+    set iterm [[spare $block spare_c09_xor2_0] findITerm A]
+    set net [[[spare $block spare_c09_tielo_0] findITerm L_LO] getNet]
+    $iterm disconnect
+    $iterm connect $net
+  }
   loose_flop {
     [spare $block spare_c05_dfrbp_0] rename loose_flop
   }
