@@ -1344,7 +1344,13 @@ farthest corner is 141 um away, so every row lies within 150 um of a
 cluster. A cluster that has to move from its centre (halo, keep-out) can
 leave a row further out, so the generator samples every fourth row each
 10 um and adds a cluster at the farthest sample until every sample is within
-150 um. It added none, and the farthest sample is 143.2 um from a cluster.
+150 um. It added none. Measured every 1 um along every row of the
+floorplan by ``scripts/spares_reach.py``, the farthest point lies 152.7 um in
+a straight line from the mean corner of its nearest cluster, beside the hub
+keep-out at (1506, 1331) um, and 0.0011% of the points lie beyond 150 um. A
+wire follows the routing grid, so the routed (Manhattan) distance is longer:
+up to 215.5 um, and 8.7% of the row points lie beyond 150 um by that
+measure.
 
 The control logic takes most logic fixes, so seven clusters more are placed
 where its cells lie in run 46 (3_place.odb). Each site is the centre of a
