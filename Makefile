@@ -112,8 +112,9 @@ gds: finish
 # database and routes the touched nets again, in a flow variant of its own,
 # so the release's results stay as they are. It refuses a release GDS whose
 # base layers differ from the committed record, and fails when the finished
-# GDS does. The release's seal ring and Activ and GatPoly fill are copied
-# into the finished GDS; the metal fill is drawn again.
+# GDS does, or when any net outside the patch is wired otherwise than in the
+# release's DEF. The release's seal ring and Activ and GatPoly fill are
+# copied into the finished GDS; the metal fill is drawn again.
 ECO_BASE_RESULTS  ?= $(RESULTS)
 ECO_BASE_ODB      ?= $(ECO_BASE_RESULTS)/6_final.odb
 ECO_BASE_SDC      ?= $(ECO_BASE_RESULTS)/6_final.sdc
@@ -121,6 +122,7 @@ ECO_BASE_DEF      ?= $(ECO_BASE_RESULTS)/6_final.def
 ECO_BASE_GDS      ?= $(ECO_BASE_RESULTS)/6_finished.gds
 ECO_BASE_SYNTH    ?= $(ECO_BASE_RESULTS)/1_2_yosys.v
 BASE_DIGEST       ?= runs/rel12_base_digest.txt
+ECO_TECH_LEF      ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 ECO_METAL_VARIANT := eco_metal
 ECO_METAL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/caorle_chip/$(ECO_METAL_VARIANT)
 ECO_METAL_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/caorle_chip/$(ECO_METAL_VARIANT)
@@ -139,12 +141,13 @@ eco_metal:
 	cp $(ECO_BASE_SYNTH) $(ECO_METAL_RESULTS)/1_2_yosys.v
 	export ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_PATCH=$(abspath $(PATCH)); \
 	  $(ECO_METAL_ORFS) RUN_SCRIPT=$(PROJECT)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal run
-	$(ECO_METAL_ORFS) do-6_report do-gds
+	$(ECO_METAL_ORFS) do-6_report
+	$(PYTHON) scripts/def_changes.py $(ECO_TECH_LEF) $(ECO_BASE_DEF) $(ECO_METAL_RESULTS)/6_final.def \
+	  $(ECO_METAL_REPORTS)/6_0_eco_metal_nets.txt $(ECO_METAL_REPORTS)/6_0_eco_metal_changes.rpt
+	$(ECO_METAL_ORFS) do-gds
 	scripts/gds_finish $(ECO_METAL_RESULTS)/6_final.gds $(ECO_METAL_WORK)/6_refilled.gds $(ECO_METAL_WORK)/gds_finish
 	$(PYTHON) scripts/gds_base_fill.py $(ECO_METAL_WORK)/6_refilled.gds $(ECO_BASE_GDS) $(ECO_METAL_RESULTS)/6_finished.gds
 	$(PYTHON) scripts/gds_digest.py compare $(ECO_METAL_RESULTS)/6_finished.gds $(BASE_DIGEST)
-	$(PYTHON) scripts/def_changes.py $(ECO_BASE_DEF) $(ECO_METAL_RESULTS)/6_final.def \
-	  $(ECO_METAL_REPORTS)/6_0_eco_metal_nets.txt $(ECO_METAL_REPORTS)/6_0_eco_metal_changes.rpt
 	scripts/check_flow_logs $(ECO_METAL_LOGS)
 
 # Sign-off of the patched chip, with [frozen] against the release's database
@@ -155,6 +158,7 @@ eco_signoff:
 # Base-layer record of a release, written once from its finished GDS and
 # committed (make base_digest BASE_DIGEST=runs/relNN_base_digest.txt)
 base_digest:
+	@test ! -e $(BASE_DIGEST) || { echo "base_digest: $(BASE_DIGEST) exists, and a release's record is written once"; exit 1; }
 	$(PYTHON) scripts/gds_digest.py write $(RESULTS)/6_finished.gds $(BASE_DIGEST)
 
 digest_test:

@@ -207,9 +207,8 @@ close $stream
 # ----------------------------------------------------------------------------
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
-# The router also moves wires of nets next to the touched ones, and neither
-# FIXED wires nor dont_touch holds them. make eco_metal counts those nets
-# from the DEF afterwards.
+# Neither FIXED wires nor dont_touch hold the other nets, so make eco_metal
+# compares every net's wiring with the release's DEF afterwards.
 set destroyed 0
 foreach net [dict values $touched] {
   set wire [$net getWire]
@@ -220,12 +219,46 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental
 
+# Spacing of the clock rules lifted
+# The router draws a clock net's pin-access vias at the default rule (TAPER
+# in the DEF), but reads them back under the net's double spacing
+# (CTS_NDR_*). On run 46 its first pass then flagged 186 spacing markers, all
+# on such nets (148 on Metal1, mostly against the rails), though sign-off
+# DRC is clean, and it rewired 93 nets to clear them. The rules' spacing is
+# therefore set to the layers' own for the routing, the patched nets' too.
+# Taking the rules off the nets instead makes the router write every clock
+# wire back at default width.
+set lifted_spacing {}
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > 0} {
+      lappend lifted_spacing $layer_rule [$layer_rule getSpacing]
+      $layer_rule setSpacing 0
+    }
+  }
+}
+
 set drc_report $report_dir/6_0_eco_metal_drc.rpt
+set antenna_report $report_dir/6_0_eco_metal_antennas.log
 file delete -force $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+set antenna_nets [check_antennas -report_file $antenna_report]
 
-# Antenna diodes would be new cells, so an antenna violation stops the stage.
-set antenna_nets [check_antennas -report_file $report_dir/6_0_eco_metal_antennas.log]
+# Antenna repair by layer jumpers only, which are metal. Diodes would be new
+# cells, so a violation that three rounds leave stops the stage.
+set jumper_rounds 0
+while {$antenna_nets > 0 && $jumper_rounds < 3} {
+  incr jumper_rounds
+  repair_antennas -jumper_only
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set antenna_nets [check_antennas -report_file $antenna_report]
+}
+
+foreach {layer_rule spacing} $lifted_spacing {
+  $layer_rule setSpacing $spacing
+}
 
 if {![file exists $drc_report]} { error "the router wrote no report ($drc_report)" }
 set stream [open $drc_report]
@@ -239,7 +272,9 @@ note ""
 note [format "%-28s %10d" "patch commands" $commands]
 note [format "%-28s %10d" "nets touched" [dict size $touched]]
 note [format "%-28s %10d" "wires destroyed" $destroyed]
+note [format "%-28s %10d" "rule spacings lifted" [expr {[llength $lifted_spacing] / 2}]]
 note [format "%-28s %10d" "cells changed" [llength $cells_changed]]
+note [format "%-28s %10d" "antenna jumper rounds" $jumper_rounds]
 note [format "%-28s %10d" "antenna nets" $antenna_nets]
 note [format "%-28s %10d" "router violations" $drc_count]
 
@@ -248,7 +283,7 @@ if {$drc_count > 0} {
   error "detailed routing left $drc_count violations"
 }
 if {$antenna_nets > 0} {
-  error "$antenna_nets nets break antenna rules, and a metal-only patch cannot add diodes"
+  error "$antenna_nets nets break antenna rules after $jumper_rounds jumper rounds, and a metal-only patch cannot add diodes"
 }
 write_db $fill_odb.partial
 file rename -force $fill_odb.partial $fill_odb

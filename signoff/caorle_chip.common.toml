@@ -9,7 +9,6 @@ include = "signoff/caorle_chip.limits.toml"
 design  = "design.json"
 
 [vars]
-flow       = "build/flow/results/ihp-sg13g2/caorle_chip/base"
 power_run  = "test=workload"
 power_from = "workload_start_ns"
 power_to   = "workload_end_ns"

@@ -8,6 +8,10 @@ patience = 4                   # time-out multiplier: 88,711 placed cells (run 4
 # The kit's extra DRC rules are left out, as a release does above 10,000
 # cells: on run 19's GDS four of their six decks gave no marker in under an
 # hour, and the other two had not ended after two hours.
+# The flow's results
+[vars]
+flow = "build/flow/results/ihp-sg13g2/caorle_chip/base"
+
 [decks]
 extra_rules = false
 

@@ -3,8 +3,7 @@
 # ============================================================================
 # make eco_metal writes the patched chip into its own flow variant, and
 # [frozen] holds it to the release's final database: the same logic, base
-# layers, pins and outline. The shared file already sets flow to the
-# release's results, so make eco_signoff names the variant's results with -D.
+# layers, pins and outline.
 
 include  = "signoff/caorle_chip.common.toml"
 name     = "caorle_chip"
@@ -15,6 +14,7 @@ patience = 4                   # time-out multiplier, as for the release: about 
 extra_rules = false
 
 [vars]
+flow    = "build/flow/results/ihp-sg13g2/caorle_chip/eco_metal"
 release = "build/flow/results/ihp-sg13g2/caorle_chip/base"
 
 [frozen]

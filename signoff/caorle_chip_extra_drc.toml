@@ -14,5 +14,9 @@ include  = "signoff/caorle_chip.common.toml"
 name     = "caorle_chip"
 patience = 40
 
+# The flow's results
+[vars]
+flow = "build/flow/results/ihp-sg13g2/caorle_chip/base"
+
 [decks]
 extra_rules = true
