@@ -5,10 +5,11 @@
 # The tree step makes every register leaf a buf_4, and the routed leaf nets
 # come out longer than the tree step's estimate in a few places.
 # Run 22 read up to 276 ps of clock-pin slew at the typical corner (150 ps
-# allowed) on 34 pins. On the ECO's routed result, in up to three rounds, each
+# allowed) on 34 pins. On the ECO's routed result, in up to five rounds, each
 # driver of a clock pin over the limit is made one size larger, and a buf_16
-# that is over gets a second buf_16 between itself and its slow pins. Hold is
-# patched after this stage, since the sizes move the arrivals slightly.
+# that is over, or a driver far from its slow pins, gets a second buf_16
+# between itself and those pins. Hold is patched after this stage, since the
+# sizes move the arrivals slightly.
 set flow_dir    [file dirname [file normalize [info script]]]
 set results_dir $::env(RESULTS_DIR)
 set report_dir  $::env(REPORTS_DIR)
@@ -98,8 +99,13 @@ remove_fillers
 # any other driver, that is over gets a buf_16 halfway between itself and the
 # centre of its slow pins, since its net is then too long for any one driver
 # (run 23: a buf_16 placed at a channel gate left the leaf itself at 0.153 ns).
-# Each round is routed, written and read again on sign-off's extraction, and
-# the stage stops after three rounds or when no pin is over the limit.
+# A driver more than 150 um from the centre of its slow pins gets that buf_16
+# in the first round, three quarters of the way to the pins. In run 49 the
+# tree step left sequencer leaves 450 um from their registers, and sizing
+# took two rounds before the buf_16 went in, with three pins still over
+# after the third. Each round is routed, written and read again on sign-off's
+# extraction, and the stage stops after five rounds or when no pin is over
+# the limit.
 set next_size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set micron [$block getDbUnitsPerMicron]
 set resized 0
@@ -113,7 +119,7 @@ proc inst_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-for {set round 1} {$round <= 3 && [llength $pins_now] > 0} {incr round} {
+for {set round 1} {$round <= 5 && [llength $pins_now] > 0} {incr round} {
   set rounds_run $round
   global_route -start_incremental
   estimate_parasitics -placement
@@ -131,12 +137,6 @@ for {set round 1} {$round <= 3 && [llength $pins_now] > 0} {incr round} {
     set driver_pin [sta::sta_to_db_pin [get_pins $driver]]
     set inst [$driver_pin getInst]
     set master [[$inst getMaster] getName]
-    if {[dict exists $next_size $master]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
-      incr resized
-      puts "eco_clock: round $round, $driver $master to [dict get $next_size $master]"
-      continue
-    }
     set sum_x 0.0
     set sum_y 0.0
     foreach pin $pins {
@@ -144,9 +144,20 @@ for {set round 1} {$round <= 3 && [llength $pins_now] > 0} {incr round} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
+    set pins_x [expr {$sum_x / [llength $pins]}]
+    set pins_y [expr {$sum_y / [llength $pins]}]
     lassign [$driver_pin getAvgXY] found driver_x driver_y
-    set x [expr {($driver_x + $sum_x / [llength $pins]) / 2.0 / $micron}]
-    set y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0 / $micron}]
+    set distance [expr {(abs($pins_x - $driver_x) + abs($pins_y - $driver_y)) / $micron}]
+    set far [expr {$distance > 150.0}]
+    if {[dict exists $next_size $master] && !$far} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+      incr resized
+      puts "eco_clock: round $round, $driver $master to [dict get $next_size $master]"
+      continue
+    }
+    set share [expr {$far ? 0.75 : 0.5}]
+    set x [expr {($driver_x + $share * ($pins_x - $driver_x)) / $micron}]
+    set y [expr {($driver_y + $share * ($pins_y - $driver_y)) / $micron}]
     incr index
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] -location [list $x $y] \
       -buffer_name clock_slew_$index -net_name clock_slew_net_$index
@@ -155,8 +166,8 @@ for {set round 1} {$round <= 3 && [llength $pins_now] > 0} {incr round} {
     set new_net [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
     if {$new_net eq "NULL"} { error "no net on [lindex $pins 0] after insert_buffer" }
     $new_net setSigType CLOCK
-    puts [format "eco_clock: round %d, buf_16 at (%.1f, %.1f) ahead of %d pins of %s (%s)" \
-      $round $x $y [llength $pins] $driver $master]
+    puts [format "eco_clock: round %d, buf_16 at (%.1f, %.1f) ahead of %d pins of %s (%s, %.0f um from the pins)" \
+      $round $x $y [llength $pins] $driver $master $distance]
   }
 
   # Legalisation of the new and resized cells only
