@@ -123,6 +123,20 @@ dict for {tie net} $tie_nets {
 }
 
 # ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+# Before dont_touch is set, since global_connect leaves dont_touch cells
+# unconnected (run 49: 1,284 spares with supply pins on no net)
+global_connect
+dict for {name inst} $created {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      spare_error "$name/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Protection
 # ----------------------------------------------------------------------------
 # Repair, buffer removal and the legaliser leave dont_touch cells and nets
@@ -135,7 +149,6 @@ dict for {name inst} $created {
 dict for {tie net} $tie_nets {
   $net setDoNotTouch 1
 }
-global_connect
 
 # ----------------------------------------------------------------------------
 # Record

@@ -94,6 +94,16 @@ foreach entry $entries {
     problem "$name: not dont_touch"
   }
 
+  # Supplies
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      problem "$name/[[$iterm getMTerm] getName]: supply pin on no $kind net"
+    }
+  }
+
   # Inputs on tie cells
   set ties {}
   set tied_by [dict create]

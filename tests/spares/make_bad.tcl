@@ -60,6 +60,9 @@ switch $::env(BAD_CASE) {
     $iterm disconnect
     $iterm connect $net
   }
+  unpowered {
+    [[spare $block spare_c10_nand2_0] findITerm VDD] disconnect
+  }
   loose_flop {
     [spare $block spare_c05_dfrbp_0] rename loose_flop
   }

@@ -24,7 +24,7 @@ else
   status=1
 fi
 
-for name in missing moved resized untied connected touchable unfixed tie_net_touchable overloaded loose_flop; do
+for name in missing moved resized untied connected touchable unfixed tie_net_touchable overloaded unpowered loose_flop; do
   BAD_ODB=$odb BAD_CASE=$name BAD_OUT=$out/$name.odb \
     openroad -no_init -no_splash -exit tests/spares/make_bad.tcl > $out/make_$name.log 2>&1 \
     || { tail -5 $out/make_$name.log; echo "spare_check_bad: FAIL the copy $name was not written"; exit 1; }
@@ -39,7 +39,8 @@ for case in "missing:spare_c00_nand2_0: missing" \
             "touchable:spare_c06_a21oi_0: not dont_touch" \
             "unfixed:spare_c07_o21ai_0: placement status PLACED" \
             "tie_net_touchable:spare_c08_tielo_0/L_LO: tie net" \
-            "overloaded:spare_c09_tielo_0/L_LO: drives 9 pins"; do
+            "overloaded:spare_c09_tielo_0/L_LO: drives 9 pins" \
+            "unpowered:spare_c10_nand2_0/VDD: supply pin on no POWER net"; do
   name=${case%%:*}
   message=${case#*:}
   if check $out/$name.odb; then
