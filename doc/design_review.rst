@@ -455,6 +455,84 @@ severity, the fix now in the specification and the test or run that covers it.
      - Note
      - Corrected.
      - Flow diff
+   * - R7-1
+     - The metal-only ECO stage rewired 93 nets that the patch did not name
+       (87 of them clock nets) on run 46, and nothing failed on it. The
+       router read the clock rules' double spacing against the pin-access
+       vias that it draws at the default rule, and cleared 186 markers of
+       its own by moving those nets.
+     - Serious
+     - The rules' spacing is lifted for the ECO's routing only, and the stage
+       fails on any net outside the patch that is wired otherwise than in
+       the release's DEF (``scripts/def_changes.py``, seen to fail on a
+       rewired DEF, a changed rule and an added taper).
+     - Both test patches on run 46 (0 other nets rewired), and probe 52 on
+       probe 51's database (``runs/49_release12_base.rst`` section 5)
+   * - R7-2
+     - ``[frozen]`` with ``logic`` kept accepts only sizes, buffers, inverter
+       pairs, cloned gates and pin swaps, and the stage copies the release's
+       synthesised netlist, so a fix that changes function fails ``frozen``,
+       ``equiv`` and ``rtl``. No spare had been routed end to end.
+     - Serious
+     - For release 1.2 the stage is proved on a patch that keeps function
+       (spare buffers on a net of the worst paths). A functional fix needs
+       the patched RTL's netlist as ``files.synth``, the patched RTL in
+       ``design.json`` and ``except`` entries for the spares it uses; this
+       is listed as open in the README and the integration notes.
+     - Probe 52, a spare buf_2 on the worst path's launch net, signed off
+       with ``[frozen]`` (``runs/49_release12_base.rst`` section 5); the
+       functional case stays open
+   * - R7-3
+     - A metal-only stage cannot add diodes, and a spare input 150 um from
+       its driver can break the antenna rule (about 109 um of Metal2 on a
+       flop's D pin). The stage only checked and stopped.
+     - Moderate
+     - Up to three rounds of ``repair_antennas -jumper_only`` (metal only)
+       before the stage stops on a violation.
+     - Not exercised: no patch so far broke the rule
+   * - R7-4
+     - The ECO's hold repair ran without a setup margin and could spend the
+       0.18 ns repair margin, and no check judged the +0.10 ns target.
+     - Moderate
+     - The hold repair keeps 0.10 ns of setup, and ``signoff/caorle_chip.toml``
+       has goals of at least +0.10 ns setup at the slow corner in func and
+       mbist.
+     - ``slack`` on run 49 (+0.265 ns in func and mbist); the ``goals``
+       group had not reported when run 49 was stopped, so the goals are
+       judged on the next clean run
+   * - R7-5
+     - Specification 12.6 gave 143.2 um as the farthest reach from a coarse
+       sample; sampled every 1 um it is 152.7 um in a straight line and
+       215.5 um routed.
+     - Minor
+     - 12.6 gives both measures from ``scripts/spares_reach.py``. The plan is
+       unchanged: fewer than one row point in 10,000 lies beyond 150 um in a
+       straight line.
+     - ``scripts/spares_reach.py`` on the floorplan
+   * - R7-6
+     - The stage's entry guard reads the release GDS, not the database it
+       patches, and ``make base_digest`` overwrote a record silently.
+     - Minor
+     - ``make base_digest`` refuses an existing record. A database that
+       differs from a stale GDS is caught at the final digest compare and by
+       ``[frozen]``, not at entry.
+     - Makefile diff
+   * - R7-7
+     - The ECO configuration took ``flow`` from the shared file, so without
+       ``-D`` it read the release as the patched chip.
+     - Minor
+     - Each configuration names its own results; the ECO one the
+       ``eco_metal`` variant. The command also refuses a ``[frozen]`` start
+       equal to the final layout.
+     - ``signoff validate`` on each configuration
+   * - R7-8
+     - The spare check did not read dont_touch on the tie nets, and three of
+       its conditions (dont_touch cleared, a spare not fixed, a tie cell
+       driving nine pins) had never been seen to fail.
+     - Minor
+     - Both added to ``scripts/check_spares.tcl`` and
+       ``tests/spares/make_bad.tcl``.
+     - ``make spare_check_bad`` in CI (ten damaged copies, each fails)
 
 
 The review of the register gates (R4) found no functional fault. It compared
@@ -486,3 +564,11 @@ run. It found the pairs equal to those that ``make skew`` reads, scan and
 reset pairs included, the gates' clock pins unmoved by the new padding, and
 shift-mode hold skew into the sample and SPI registers at 1.09 ns against
 1.03 ns in release 1.0.
+
+The review of release 1.2's base (R7) read the requirements, the
+specification's sections 3.4, 8.2 and 12, the spare insertion, plan and
+check, the shift copies with their proof and bench, the ECO stage with its
+digest and DEF compare, and the four sign-off configurations. Its figures
+came from queries on the databases of runs 46 and 47 and on the ECO stage's
+first runs on run 46. It ran no flow, sign-off, proof or DRC. It found the
+shift copies' next-state terms equal to the sequencer's registers.

@@ -478,3 +478,53 @@ most 0. The records of runs 14 to 25 are kept as written. Runs 26 to 29 and
      - 0 markers
      - 51.2%
      - ``32_clock_power.rst``, ``46_clock_split.rst``
+   * - 47
+     - per-channel dump shift copies and spare cells (working tree of cb1c8ee), to global route
+     - global route; shift paths +3.1 ns, ``mix_valid`` +1.5 ns (run 46: +0.27 ns), worst -0.130 ns estimate (run 46: -0.145); 86,287 cells with 1,498 spares
+     - -0.016 (global route)
+     - -0.016
+     - not read
+     - 0
+     - not read
+     - not read
+     - ``49_release12_base.rst``
+   * - 48
+     - ``make signoff`` from a clean clone at cb1c8ee
+     - stopped by hand in the hold patch when run 49 replaced it; ECO stage setup +0.265 ns on sign-off's extraction
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - ``49_release12_base.rst``
+   * - 49
+     - ``make signoff`` from a clean clone at bb20dea (setup goals, hold repair keeps 0.10 ns)
+     - sign-off: 17 groups passed, ``grid`` failed (2,568 spare supply pins on no net) and ``clocks`` failed (3 pins at 179.6 ps); killed for memory before ``ir``, ``power``, ``drc``, ``lvs``, ``routing`` and ``goals``
+     - +0.265
+     - 0.0
+     - met in every mode (+0.032 shift fast)
+     - 0
+     - not read
+     - not read
+     - ``49_release12_base.rst``
+   * - 51
+     - probe: clock slew patch of 381f983 on run 49's ECO database, then hold patch, finishing, sign-off
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - 0
+     - see the record
+     - not read
+     - ``49_release12_base.rst``
+   * - 52
+     - probe: metal-only ECO (one spare buf_2 on the worst path's launch net) on probe 51, sign-off with ``[frozen]``
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - 0
+     - see the record
+     - not read
+     - ``49_release12_base.rst``

@@ -47,8 +47,29 @@ verdict was `SIGNOFF FAIL` because the pending rows of run 43's open net were st
 and nothing failed under them; commit 8d9479d removed them, and run 46 is that commit's clean
 run.
 
-Every figure below comes from run 46 at commit 8d9479d (release 1.1) or from run 31 at commit
-e73d730 (release 1.0), as its column says.
+Release 1.2, the base that later metal-only fixes are to keep, is **not made yet**, and
+release 1.1 stands. Its design changes are in place: 1,498 spare cells in 107 tied, fixed
+clusters (specification section 12.6, checked on the final database by `make spare_check`),
+the dump shift taken from a registered copy per channel, which removes release 1.1's worst
+path (specification section 8.2, proved by `tests/formal/shift_copy.sby`), the ECO stage's
+setup repair to 0.18 ns with goals of at least +0.10 ns in the sign-off configuration, the
+metal-only ECO stage `make eco_metal` with its base-layer digest and `[frozen]` sign-off
+configuration (`doc/integration.rst` section 9), and `make extra_drc` for the kit's extra
+rules. The clean run at bb20dea (run 49) met the setup target with +0.265 ns in func and
+mbist (release 1.1: +0.065 ns) and hold with +0.032 ns, and passed 17 sign-off groups, but
+failed two: `grid`, because the spare insertion set dont_touch before it connected the
+supplies (2,568 spare supply pins on no net), and `clocks`, because three clock pins of
+the sequencer's `sums_din_clk` sub-tree kept up to 179.6 ps of slew (150 ps allowed) after
+the clock slew patch's three rounds. Both are mended (aca8d52 and 381f983); probe 51 ran
+the mended clock slew patch on run 49's ECO database and left no clock pin over the limit.
+The record is `runs/49_release12_base.rst`. Release 1.2 needs one more clean
+`make signoff` at the current commit, then `make release`, `make handoff`,
+`make model_derate`, `make extra_drc` on its GDS, its base-layer record
+(`make base_digest`) and the metal-only probe on its database.
+
+Every figure in the first table below comes from run 46 at commit 8d9479d (release 1.1) or
+from run 31 at commit e73d730 (release 1.0), as its column says. The release 1.2 targets
+follow in a second table, with the run and commit of each figure.
 
 | Target | Limit | Release 1.1 (run 46, 8d9479d) | Release 1.0 (run 31, e73d730) | State |
 |---|---|---|---|---|
@@ -68,7 +89,6 @@ e73d730 (release 1.0), as its column says.
 | Slot boundary to first correlation | <= 64 core cycles | 36 at N = 6 (bench), 46 at N = 10 (unit bench, `make unit` in CI) | 36, 46 | met |
 | Core utilisation at RTL freeze | 53% | 53.0% at the floorplan (the same synthesised netlist as release 1.0); 51.2% final (cell and macro area over the core) | 53.0% at the floorplan, 52.5% final | met |
 | Placed cells | about 32,000 (estimate) | 87,229 | 88,398 | above the estimate, see `runs/06_six_channels.rst` |
-| Spare cells beside the placed cells (release 1.2) | at least 1% of placed cells | 1,498 in 107 clusters as planned (1.7% of run 46's placed cells, specification section 12.6); final database: run 48 (`make spare_check`) | none | open until run 48 ends |
 | Testbench and mutants | bench passes; 85% of 30 and 70% of 20 mutants caught | twelve runs pass (17 of 17 bench items); 28 of 30 and 15 of 20 caught | the same | met |
 | RTL coverage | 90% of lines and of branches | 99.3% of lines, 97.8% of branches | the same | met |
 | Scan shift and MBIST on the final netlist | pass | scan shift through four chains of 2,251 flops at both spi_cs_n levels (`make scan_final`); MBIST and the other bench runs in gate-level simulation (`gatesim`, 24 of 24) | the same | met |
@@ -77,6 +97,21 @@ e73d730 (release 1.0), as its column says.
 | LVS | pass | passes, 27 of 27 items (SRAMs, pads and bond pads are the kit's black boxes) | passes, 27 of 27 | met |
 | Sign-off record | `runs/signoff.csv` | 19 figures written by `--record` (run 46's record) | 19 figures | met |
 | SIGNOFF PASS | PASS | `SIGNOFF PASS caorle_chip: 28 passed`; `make release`: `SIGNOFF PASS caorle_chip: 29 passed` (lock, frozen, rebuilt, levels, faults not applicable); `signoff lock` passes | 28 passed; release 29 passed | met |
+
+The release 1.2 targets are listed below with the best figure so far. Run 49 is the clean
+`make signoff` at bb20dea; probes 51 and 52 are resumed from its databases, so none of them
+is a release.
+
+| Target | Limit | Best figure so far (run, commit) | State |
+|---|---|---|---|
+| Spare cells | at least 1% of placed cells, clusters at most 200 um apart | 1,498 in 107 clusters (1.7% of release 1.1's 87,229 placed cells); every spare fixed, in place and tied in run 49's final database, but 1,284 with supply pins on no net (run 49, bb20dea); mended at insertion (aca8d52), not yet on a clean run | open |
+| Setup at the slow corner, func and mbist | at least +0.10 ns | +0.2653 ns (run 49, bb20dea; sign-off `slack`) | met on run 49, not released |
+| Hold, every corner and mode | >= 0 | +0.0315 ns fast, shift (run 49, bb20dea) | met on run 49, not released |
+| Clock pin slew | 150 ps | 179.6 ps on 3 pins (run 49, bb20dea); no pin over 140 ps at the typical corner after the mended patch (probe 51, 381f983) | open |
+| Extra DRC rules on the release GDS | every deck run, markers mended or listed | not run on a release GDS; see `runs/49_release12_base.rst` section 6 for run 46's and run 49's GDS | open |
+| Metal-only change signed off with `[frozen]` | every group passes | see `runs/49_release12_base.rst` section 5 (probe 52 on probe 51) | open |
+| Base-layer record of the release | digest per layer | `make base_digest` written for probe 51 (`runs/51_base_digest.txt`); none for a release yet | open |
+| Everything release 1.1 met, from one clean run | as in the table above | run 49 stopped before `ir`, `power`, `drc`, `lvs`, `routing` and `goals` reported (memory) | open |
 
 Closed: specification and interface (`doc/`), review table with the tests that cover each
 finding (`doc/design_review.rst`, with the reviews of the idle gating as R3, of the register
@@ -108,7 +143,20 @@ as one node in the padding targets. Release 1.1's setup slack (+0.065 ns, run 46
 1.0's (+0.133 ns, run 31). Its worst path, in run 46, runs from `u_tracking.u_sequencer.mix_valid` on the ungated
 tree (clock at 2.934 ns, slow corner) to channel 0's accumulator `sum_q[1][21]`, whose clock
 arrives at 2.494 ns, so the capture comes 0.44 ns before the launch; the flop drives 108 fF
-with a 0.56 ns slew. Known limitations of the design are listed in
+with a 0.56 ns slew. Its cause was the dump shift behind it, a 13-stage chain of buf_1
+buffers to 1,440 sum multiplexers, which the per-channel shift copies remove (run 49:
++0.265 ns, `runs/49_release12_base.rst` section 1).
+
+Open for release 1.2 (review R7 in `doc/design_review.rst`): release 1.2 itself, for which
+a clean `make signoff` at the current commit has not run (run 49 at bb20dea failed `grid`
+and `clocks`, both mended since, see Status); the kit's extra DRC rules on a GDS with the
+spare cells, which has not run to the end (on run 46's GDS every deck that ended gave no
+counted marker, the latch-up deck LU.c took 2 hours 43 minutes, and the maximal set had
+not ended after 3 hours 43 minutes); the metal-only probe 52, whose own wiring check
+failed on one neighbour net that the router moved to reach the spare's pins; a fix that
+changes function, which needs the patched RTL's netlist and `[frozen]` exceptions that the
+ECO stage does not yet write (R7-2); and antenna repair by jumpers in the ECO stage, which
+no patch has yet exercised (R7-3). Known limitations of the design are listed in
 section 14 of the specification.
 
 ## Layout of the repository
