@@ -141,6 +141,35 @@ script reconnected them (1,284 spares, no supply pin left on no net) before
 the GDS was streamed. The probe is resumed and mended, so it is not a
 release.
 
+Its sign-off run (``signoff run signoff/caorle_chip.toml`` with its own
+``--out``, 11:57 to 12:57 UTC) passed 29 groups, every check of the chip,
+among them ``grid`` (11 of 11), ``clocks`` (27 of 27), ``slack``,
+``goals`` (6 of 6, the two setup goals included), ``drc`` and ``lvs``
+(27 of 27). It failed ``record`` alone, since it ran without ``--record`` and
+was compared with release 1.1's record in ``runs/signoff.csv``: setup slack
++0.265 ns against the recorded +0.065 ns (0.17 ns allowed), wire length
+4.94 m against 5.13 m, and 8,694 excepted endpoints against 8,574. A release
+run writes its own record. Its figures beside release 1.1's are listed below.
+
+==========================================  ===============  ===============
+Sign-off figure                             Release 1.1      Probe 51
+                                            (run 46)
+==========================================  ===============  ===============
+Setup, slow, func and mbist (ns)            +0.065           +0.265
+Hold, fast, shift (ns)                      +0.031           +0.032
+Clock pin slew, typical (ps)                126              124
+Workload clock power (mW)                   19.06            17.92
+Total power in the workload (mW)            63.42            62.17
+Placed cells                                87,229           87,962
+Of which spare cells                        0                1,498
+Utilisation (%)                             51.2             51.6
+IR drop at 1x, worst rail (mV)              4.10             4.10
+==========================================  ===============  ===============
+
+The project's own checks of ``make signoff`` (scan shift, four-state check,
+idle ratio, skew, IR maps at 1.25 times the virus power, spare check) were
+not run on the probe.
+
 5  Probe 52: metal-only ECO on probe 51
 ========================================
 
@@ -225,3 +254,17 @@ machine's memory on its own.
 
 7  Not run
 ==========
+
+No clean ``make signoff`` has run at the commits that mend run 49's two
+faults (aca8d52 and 381f983), so release 1.2 is not made and none of its
+figures is a release figure. Run 49's sign-off run was killed for memory
+before ``ir``, ``power``, ``drc``, ``lvs``, ``routing``, ``macros``,
+``mutants`` and ``goals``, and its project checks were stopped. Probes 51
+and 52 are resumed from run 49's databases, and probe 51's spare supply pins
+were mended by a script that is not part of the flow. The idle power with the
+spares' leakage, the core clock skew by ``make skew``, the IR maps at 1.25
+times the virus power, the scan shift and four-state checks on the final
+netlist, ``make spare_check`` on a final database, ``make handoff`` and
+``make model_derate`` have not run on any of these builds. The extra DRC
+rules have not ended on any GDS with the spare cells. No patch has yet
+exercised the antenna repair by jumpers, or a fix that changes function.

@@ -509,14 +509,14 @@ most 0. The records of runs 14 to 25 are kept as written. Runs 26 to 29 and
      - not read
      - ``49_release12_base.rst``
    * - 51
-     - probe: clock slew patch of 381f983 on run 49's ECO database, then hold patch, finishing, sign-off
-     - see the record
-     - see the record
-     - see the record
-     - see the record
+     - probe: clock slew patch of 381f983 on run 49's ECO database, then hold patch, finishing, sign-off (spare supply pins mended in its database)
+     - sign-off: every group passed but ``record`` (compared with release 1.1's record); clock slew 124.3 ps; workload clock power 17.92 mW
+     - +0.265
+     - 0.0
+     - met in every mode (+0.032 shift fast)
      - 0
-     - see the record
-     - not read
+     - 0 markers
+     - 51.6%
      - ``49_release12_base.rst``
    * - 52
      - probe: metal-only ECO (one spare buf_2 on the worst path's launch net) on probe 51, sign-off with ``[frozen]``

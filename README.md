@@ -104,14 +104,14 @@ is a release.
 
 | Target | Limit | Best figure so far (run, commit) | State |
 |---|---|---|---|
-| Spare cells | at least 1% of placed cells, clusters at most 200 um apart | 1,498 in 107 clusters (1.7% of release 1.1's 87,229 placed cells); every spare fixed, in place and tied in run 49's final database, but 1,284 with supply pins on no net (run 49, bb20dea); mended at insertion (aca8d52), not yet on a clean run | open |
+| Spare cells | at least 1% of placed cells, clusters at most 200 um apart | 1,498 in 107 clusters, 1.7% of probe 51's 87,962 placed cells; in run 49 (bb20dea) 1,284 of them had supply pins on no net (`grid` failed), mended at insertion (aca8d52) and, for probe 51 only, in its database (`grid` 11 of 11); not yet on a clean run | open |
 | Setup at the slow corner, func and mbist | at least +0.10 ns | +0.2653 ns (run 49, bb20dea; sign-off `slack`) | met on run 49, not released |
 | Hold, every corner and mode | >= 0 | +0.0315 ns fast, shift (run 49, bb20dea) | met on run 49, not released |
-| Clock pin slew | 150 ps | 179.6 ps on 3 pins (run 49, bb20dea); no pin over 140 ps at the typical corner after the mended patch (probe 51, 381f983) | open |
+| Clock pin slew | 150 ps | 179.6 ps on 3 pins (run 49, bb20dea); 124.3 ps with the mended patch (probe 51, 381f983; sign-off `clocks` 27 of 27) | met on probe 51, open for a clean run |
 | Extra DRC rules on the release GDS | every deck run, markers mended or listed | not run on a release GDS; see `runs/49_release12_base.rst` section 6 for run 46's and run 49's GDS | open |
 | Metal-only change signed off with `[frozen]` | every group passes | see `runs/49_release12_base.rst` section 5 (probe 52 on probe 51) | open |
 | Base-layer record of the release | digest per layer | `make base_digest` written for probe 51 (`runs/51_base_digest.txt`); none for a release yet | open |
-| Everything release 1.1 met, from one clean run | as in the table above | run 49 stopped before `ir`, `power`, `drc`, `lvs`, `routing` and `goals` reported (memory) | open |
+| Everything release 1.1 met, from one clean run | as in the table above | probe 51 passed every sign-off group but `record` (compared with release 1.1's record, since the probe wrote none): workload clock power 17.92 mW, IR 4.10 mV at 1x, DRC and LVS clean; run 49 stopped before `ir`, `power`, `drc`, `lvs`, `routing` and `goals` reported (memory); idle power and the other project checks not run on either | open |
 
 Closed: specification and interface (`doc/`), review table with the tests that cover each
 finding (`doc/design_review.rst`, with the reviews of the idle gating as R3, of the register
@@ -178,7 +178,7 @@ section 14 of the specification.
 ## Tools
 
 The project needs the installed tools of its machine: Yosys with `read_slang`, OpenROAD and
-OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog, Python 3 with NumPy, the IHP
+OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog, SymbiYosys with Yices, Python 3 with NumPy, the IHP
 SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), and the sign-off command `signoff`, which is the project's
 sign-off: only its `SIGNOFF PASS` counts as signed off. `build/` holds every output and is not
 part of the checkout.
@@ -194,9 +194,12 @@ unit benches (`make unit`) beside the flow through placement (which stops on an 
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), then
 `signoff run --early` on the placed database, the floorplan and scan check
 (`scripts/check_floorplan`), the four-state reset check (`make xcheck`) and the scan shift
-simulation (`make scan`). `.ci/run` calls it, and it passed from a clean clone with an empty
-HOME in 17 minutes (1,036 s) at commit 6fe0545 (7 passed, 0 failed), beside run 46's ECO
-stages on the same 15 cores; alone it took 14 minutes (817 s) at commit 3750cdf.
+simulation (`make scan`), the spare check on the placed database with its damaged copies
+(`make spare_check_placed`, `make spare_check_bad`); `make unit` also runs the proof of the
+dump shift copies (`tests/formal/run_formal.sh`, with SymbiYosys) and the base-layer digest
+test (`make digest_test`). `.ci/run` calls it, and it passed from a clean clone with an empty
+HOME in 19 minutes (1,156 s) at commit aca8d52 (9 passed, 0 failed), beside two sign-off
+runs on the same 15 cores; alone it took 14 minutes (817 s) at commit 3750cdf.
 
 `make signoff` rebuilds the chip to its finished GDS (`make gds`: flow with the clock trunk;
 the ECO stage, the clock slew patch and the hold patch on the routed database, each on
@@ -227,7 +230,10 @@ timing models with the netlist, with and without the derates.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make global_route`,
 `make route`, `make finish`, `make early`, `make check`, `make unit`, `make timing`,
-`make picture`, `make layout_picture`, `make eco`, `make hold` (ECO and both patch stages). The model's self-test is
+`make picture`, `make layout_picture`, `make eco`, `make hold` (ECO and both patch stages),
+`make spare_check`, `make spares_plan`, `make extra_drc` (the kit's extra DRC rules on the
+build's GDS), `make base_digest`, `make eco_metal PATCH=file` and `make eco_signoff`
+(metal-only fixes, `doc/integration.rst` section 9). The model's self-test is
 `python3 tests/model/test_model.py`, and `python3 tests/cases/generate_cases.py` remakes the
 vectors.
 
