@@ -214,6 +214,34 @@ stage (GDS, seal ring and fill, the release's base fill, the digest compare)
 were run by hand with the same commands, to judge the patched chip with
 sign-off.
 
+Those steps took 7.6 minutes, so the stage took about 24 minutes in all.
+The finished GDS kept all 19 base layers of the record, and 13 metal-level
+layers changed (Metal1 to Metal5, Via1 to Via4 and the metal fill). The
+sign-off run of the patched chip (``make eco_signoff``,
+``signoff/caorle_chip_eco.toml``, 12:23 to 13:21 UTC) passed 30 groups and
+failed ``record`` alone, as probe 51 did, since it is compared with release
+1.1's record:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 516 s
+         logic 0 changes, base_layers 0 changes, pins 0 changes, outline 0 changes
+   PASS  equiv        6 of 6 items passed, 175 s
+   PASS  slack        60 of 60 items passed, 450 s
+   PASS  routing      5 of 5 items passed, 948 s
+   PASS  drc          3 of 3 items passed, 2669 s
+   PASS  lvs          27 of 27 items passed, 3490 s
+   FAIL  record       18 of 21 items passed, 0 s
+   SIGNOFF FAIL caorle_chip (not signed off): 30 passed; failed: record
+
+``frozen`` counted 0 cells added, removed, resized or moved and 48 nets
+rerouted. The patch was chosen on the worst path of the flow's own
+extraction without sign-off's derates. Sign-off's worst path is another one,
+in the acquisition capture (``lookup_q[0]`` to ``mixed_i[12]``), so the worst
+setup slack is +0.2653 ns before and after the patch, and hold +0.0315 and
++0.0314 ns. The patched path's own slack is not among the five paths a group
+that the sign-off report lists, so its gain was not read.
+
 6  Extra DRC rules
 ==================
 

@@ -519,12 +519,12 @@ most 0. The records of runs 14 to 25 are kept as written. Runs 26 to 29 and
      - 51.6%
      - ``49_release12_base.rst``
    * - 52
-     - probe: metal-only ECO (one spare buf_2 on the worst path's launch net) on probe 51, sign-off with ``[frozen]``
-     - see the record
-     - see the record
-     - see the record
-     - see the record
+     - probe: metal-only ECO (one spare buf_2 on the launch net of the flow estimate's worst path) on probe 51, sign-off with ``[frozen]``
+     - stage's wiring check failed on one neighbour net; sign-off: every group passed but ``record``, ``frozen`` 0 changes to logic, base layers, pins and outline, 48 nets rerouted
+     - +0.265
+     - 0.0
+     - met in every mode (+0.031 shift fast)
      - 0
-     - see the record
-     - not read
+     - 0 markers
+     - 51.6%
      - ``49_release12_base.rst``

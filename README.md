@@ -109,7 +109,7 @@ is a release.
 | Hold, every corner and mode | >= 0 | +0.0315 ns fast, shift (run 49, bb20dea) | met on run 49, not released |
 | Clock pin slew | 150 ps | 179.6 ps on 3 pins (run 49, bb20dea); 124.3 ps with the mended patch (probe 51, 381f983; sign-off `clocks` 27 of 27) | met on probe 51, open for a clean run |
 | Extra DRC rules on the release GDS | every deck run, markers mended or listed | not run on a release GDS; see `runs/49_release12_base.rst` section 6 for run 46's and run 49's GDS | open |
-| Metal-only change signed off with `[frozen]` | every group passes | see `runs/49_release12_base.rst` section 5 (probe 52 on probe 51) | open |
+| Metal-only change signed off with `[frozen]` | every group passes | probe 52 on probe 51 (not a release): one spare buf_2 connected, 0 cells changed, base layers equal; sign-off passed every group but `record` (compared with release 1.1's record), `frozen` 4 of 4 with 0 changes; the stage's own wiring check failed on one neighbour net moved at the spare's pins (`runs/49_release12_base.rst` section 5) | open |
 | Base-layer record of the release | digest per layer | `make base_digest` written for probe 51 (`runs/51_base_digest.txt`); none for a release yet | open |
 | Everything release 1.1 met, from one clean run | as in the table above | probe 51 passed every sign-off group but `record` (compared with release 1.1's record, since the probe wrote none): workload clock power 17.92 mW, IR 4.10 mV at 1x, DRC and LVS clean; run 49 stopped before `ir`, `power`, `drc`, `lvs`, `routing` and `goals` reported (memory); idle power and the other project checks not run on either | open |
 
