@@ -466,8 +466,10 @@ severity, the fix now in the specification and the test or run that covers it.
        fails on any net outside the patch that is wired otherwise than in
        the release's DEF (``scripts/def_changes.py``, seen to fail on a
        rewired DEF, a changed rule and an added taper).
-     - Both test patches on run 46 (0 other nets rewired), and probe 52 on
-       probe 51's database (``runs/49_release12_base.rst`` section 5)
+     - Both test patches on run 46 (0 other nets rewired). Probe 52 on probe
+       51's database moved one neighbour net at the spare's pins, and the
+       check failed on it, so a patch at a spare can still move a neighbour
+       (``runs/49_release12_base.rst`` section 5)
    * - R7-2
      - ``[frozen]`` with ``logic`` kept accepts only sizes, buffers, inverter
        pairs, cloned gates and pin swaps, and the stage copies the release's
@@ -479,9 +481,10 @@ severity, the fix now in the specification and the test or run that covers it.
        the patched RTL's netlist as ``files.synth``, the patched RTL in
        ``design.json`` and ``except`` entries for the spares it uses; this
        is listed as open in the README and the integration notes.
-     - Probe 52, a spare buf_2 on the worst path's launch net, signed off
-       with ``[frozen]`` (``runs/49_release12_base.rst`` section 5); the
-       functional case stays open
+     - Probe 52, a spare buf_2 on a worst path's launch net: its sign-off
+       with ``[frozen]`` passed every group but the record compare
+       (``runs/49_release12_base.rst`` section 5); the functional case
+       stays open
    * - R7-3
      - A metal-only stage cannot add diodes, and a spare input 150 um from
        its driver can break the antenna rule (about 109 um of Metal2 on a

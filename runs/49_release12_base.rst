@@ -63,7 +63,9 @@ setup at the slow corner in func and mbist.
 The insertion places 1,498 spares (107 clusters of 11 spares and 3 tie cells,
 specification 12.6) at the end of global placement, fixed and dont_touch.
 Run 47's placement, tree and global route kept them all in place, and the
-spare check passed on its placed database.
+spare check of cb1c8ee passed on its placed database. The check's later form,
+which also reads the supply pins, finds 2,568 of them on no net there
+(section 3).
 
 3  Run 49: clean run at bb20dea
 ================================
