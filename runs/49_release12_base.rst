@@ -123,12 +123,12 @@ registers. The clock slew patch, which makes a driver one size larger per
 round and adds a buf_16 only to a buf_16 that is still over, took two rounds
 to reach buf_16 and left three pins over after its third round.
 
-=============================  =======  =======  =======  =======  =======
+==============================  =======  =======  =======  =======  =======
 Clock pins over 0.14 ns         Before   Round 1  Round 2  Round 3  After
-=============================  =======  =======  =======  =======  =======
+==============================  =======  =======  =======  =======  =======
 Run 49, three rounds            60       24       22       3        3
 Probe 51, far drivers first     60       0        none     none     0
-=============================  =======  =======  =======  =======  =======
+==============================  =======  =======  =======  =======  =======
 
 4  Probe 51: the mended patch on run 49's ECO database
 =======================================================
