@@ -168,6 +168,13 @@ Utilisation (%)                             51.2             51.6
 IR drop at 1x, worst rail (mV)              4.10             4.10
 ==========================================  ===============  ===============
 
+Probe 51's routed chip, drawn from its ``6_final.gds`` by
+``make layout_picture``, is below. The spare clusters are too small to show at
+this scale.
+
+.. image:: layout_probe51.png
+   :width: 600
+
 The project's own checks of ``make signoff`` (scan shift, four-state check,
 idle ratio, skew, IR maps at 1.25 times the virus power, spare check) were
 not run on the probe.
