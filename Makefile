@@ -193,7 +193,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/caorle_chip
 OWN_OUT     := $(BUILD)/owncheck
 KIT_LIB     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAMS       := 2P_512x32 1P_512x64 1P_256x32 1P_256x48
-corner_libs  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$(2).lib \
+corner_libs  = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$(2).lib \
                $(foreach sram,$(SRAMS),$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_$(sram)_c2_bm_bist_$(3).lib)
 SKEW         = SKEW_ODB=$(RESULTS)/6_final.odb SKEW_CORNER=$(1) SKEW_LIBS="$(call corner_libs,$(1),$(2),$(3))" \
                SKEW_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef SKEW_REPORT=$(OWN_OUT)/skew_$(1).rpt \
@@ -275,7 +275,7 @@ spares_plan:
 	  openroad -no_init -no_splash -exit scripts/spares_plan.tcl
 
 # Core clock skew between timed sink pairs at each corner, on the parasitics
-# that sign-off extracted and the flow's cell Liberty, which sign-off times
+# that sign-off extracted and the kit's cell Liberty, which sign-off times
 # with. The limit is judged at the slow corner.
 skew:
 	mkdir -p $(OWN_OUT)
@@ -346,12 +346,11 @@ ir_without_straps:
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Views for chip integration from the final database and sign-off's
-# parasitics, without running the flow again, each read back once. The cell
-# Liberty is the flow's, which sign-off times with; the kit's newer copy
-# gives the slow corner 0.125 ns less setup slack.
+# parasitics, without running the flow again, each read back once, on the
+# kit's cell Liberty (revision 0.1.4), which the flow and sign-off use.
 HANDOFF_OUT      := $(BUILD)/handoff
 HANDOFF_SPEF_DIR := $(SIGNOFF_OUT)/parasitics
-handoff_libs      = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$(2).lib \
+handoff_libs      = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$(2).lib \
                     $(foreach sram,$(SRAMS),$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_$(sram)_c2_bm_bist_$(3).lib)
 
 .PHONY: handoff

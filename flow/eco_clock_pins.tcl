@@ -4,7 +4,7 @@
 
 # Sign-off holds every clock pin to 150 ps of slew at the typical corner, on
 # the nominal extraction. The slow corner's copy is scaled back to nominal.
-read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach library $::env(ADDITIONAL_TYP_LIBS) {
   read_liberty $library

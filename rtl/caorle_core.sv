@@ -66,6 +66,8 @@ module caorle_core #(
   logic [19:0]             cfg_length;
   logic                    cfg_ack_toggle;
   logic                    cfg_ack_toggle_sync;
+  logic                    cfg_armed;
+  logic                    cfg_armed_sync;
 
   // SPI
   logic                    cmd_toggle;
@@ -212,6 +214,7 @@ module caorle_core #(
     .cfg_gain       (cfg_gain),
     .cfg_length     (cfg_length),
     .cfg_ack_toggle (cfg_ack_toggle),
+    .cfg_armed      (cfg_armed),
     .irq_request    (irq_request),
     .status_request (status_request),
     .sample_valid   (sample_valid),
@@ -240,6 +243,13 @@ module caorle_core #(
     .rst_n    (rst_crossing_core_n),
     .data_in  (cfg_ack_toggle),
     .data_out (cfg_ack_toggle_sync)
+  );
+
+  bit_sync u_cfg_armed_sync (
+    .clk      (clk_core),
+    .rst_n    (rst_crossing_core_n),
+    .data_in  (cfg_armed),
+    .data_out (cfg_armed_sync)
   );
 
   // --------------------------------------------------------------------------
@@ -446,6 +456,7 @@ module caorle_core #(
     .cfg_gain             (cfg_gain),
     .cfg_length           (cfg_length),
     .cfg_ack_toggle_sync  (cfg_ack_toggle_sync),
+    .cfg_armed_sync       (cfg_armed_sync),
     .seq_run              (seq_run),
     .seq_running          (seq_running),
     .seq_slot             (seq_slot),

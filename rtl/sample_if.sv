@@ -16,6 +16,7 @@ module sample_if (
   input  logic [3:0]  cfg_gain,
   input  logic [19:0] cfg_length,
   output logic        cfg_ack_toggle,
+  output logic        cfg_armed,
 
   // Levels from the core
   input  logic        irq_request,
@@ -66,12 +67,15 @@ module sample_if (
 
   // After a crossing reset the acknowledge first takes the synchronised
   // toggle as it stands. A sample soft reset leaves the sequencer's toggle
-  // as it was, and its held words must not be taken again.
+  // as it was, and its held words must not be taken again. cfg_armed tells
+  // the sequencer from then on that a new toggle will be taken, so that no
+  // configuration is sent into the reset or the arming and lost there.
   // A configuration taken on the boundary edge that starts the pending one
   // becomes the next pending one.
   always_ff @(posedge clk or negedge crossing_rst_n) begin
     if (!crossing_rst_n) begin
       arm_count      <= 2'd0;
+      cfg_armed      <= 1'b0;
       cfg_ack_toggle <= 1'b0;
       pending        <= 1'b0;
       pending_slot   <= 3'd0;
@@ -82,6 +86,7 @@ module sample_if (
         arm_count <= arm_count + 2'd1;
       end
       if (arm_count == 2'd2) begin
+        cfg_armed      <= 1'b1;
         cfg_ack_toggle <= toggle_sync;
       end
       if (new_config) begin

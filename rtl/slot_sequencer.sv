@@ -39,6 +39,7 @@ module slot_sequencer #(
   output logic [3:0]              cfg_gain,
   output logic [19:0]             cfg_length,
   input  logic                    cfg_ack_toggle_sync,
+  input  logic                    cfg_armed_sync,
 
   // Control and status
   input  logic                    seq_run,
@@ -301,7 +302,9 @@ module slot_sequencer #(
         end
       end
 
-      if (hold_stream && fifo_pop) begin
+      // A crossing reset empties the FIFO with the boundary sample in it,
+      // so no pop would end the hold. cfg_armed_sync is cleared by that reset.
+      if (hold_stream && (fifo_pop || !cfg_armed_sync)) begin
         hold_stream <= 1'b0;
       end
 
@@ -476,8 +479,8 @@ module slot_sequencer #(
     end
   end
 
-  // Slot configuration
-  assign config_send = running && !boundary && (seq_run || swap_pending || hold_stream)
+  // Slot configuration, sent only while the sample side will take it
+  assign config_send = running && !boundary && seq_run && cfg_armed_sync
                     && (prefetch_state == PF_SEND) && (cfg_ack_toggle_sync == cfg_toggle);
 
   clock_gate u_config_gate (

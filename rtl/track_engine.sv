@@ -31,6 +31,7 @@ module track_engine #(
   output logic [3:0]              cfg_gain,
   output logic [19:0]             cfg_length,
   input  logic                    cfg_ack_toggle_sync,
+  input  logic                    cfg_armed_sync,
 
   // Control
   input  logic                    seq_run,
@@ -171,6 +172,7 @@ module track_engine #(
     .cfg_gain             (cfg_gain),
     .cfg_length           (cfg_length),
     .cfg_ack_toggle_sync  (cfg_ack_toggle_sync),
+    .cfg_armed_sync       (cfg_armed_sync),
     .seq_run              (seq_run),
     .seq_running          (seq_running),
     .seq_slot             (seq_slot),

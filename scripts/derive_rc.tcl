@@ -20,13 +20,15 @@ set_thread_count 4
 # ----------------------------------------------------------------------------
 # Corners and libraries
 # ----------------------------------------------------------------------------
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cells    $kit/sg13g2_stdcell/lib
+set pads     $kit/sg13g2_io/lib
+set sram     $kit/sg13g2_sram/lib
 set macros   {2P_512x32 1P_512x64 1P_256x32 1P_256x48}
 set corner_libs [dict create \
-    slow [list $platform/sg13g2_stdcell_slow_1p08V_125C.lib $platform/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    slow [list $cells/sg13g2_stdcell_slow_1p08V_125C.lib $pads/sg13g2_io_slow_1p08V_3p0V_125C.lib \
               {*}[lmap macro $macros { string cat $sram/RM_IHPSG13_${macro}_c2_bm_bist_slow_1p08V_125C.lib }]] \
-    fast [list $platform/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    fast [list $cells/sg13g2_stdcell_fast_1p32V_m40C.lib $pads/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
               {*}[lmap macro $macros { string cat $sram/RM_IHPSG13_${macro}_c2_bm_bist_fast_1p32V_m55C.lib }]]]
 
 define_corners slow fast

@@ -3,10 +3,11 @@
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram     $kit/sg13g2_sram/lib
 
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 foreach lib [glob $sram/*_slow_1p08V_125C.lib] { read_liberty $lib }
 read_db $::env(TIMING_ODB)
 read_sdc $::env(TIMING_SDC)

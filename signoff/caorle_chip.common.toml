@@ -24,20 +24,24 @@ workload = "$power_run"
 from_ns  = "$power_from"
 to_ns    = "$power_to"
 
-# Corners, with the pad views beside the kit's cells
+# Corners: the kit's own cell Liberty (revision 0.1.4), which the flow also
+# maps and repairs with, and the kit's pad views beside it
 [[corner]]
 name      = "slow_1p08V_125C"
 role      = "slow"
+lib       = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name      = "typ_1p20V_25C"
 role      = "typical"
+lib       = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name      = "fast_1p32V_m40C"
 role      = "fast"
+lib       = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # Board drivers
@@ -125,9 +129,10 @@ from   = ["u_core.u_reg_file.irq_request", "u_core.u_reg_file.status_request",
           "u_core.u_sample_fifo.read_gray", "u_core.u_sample_fifo.read_binary[3]",
           "u_core.u_sample_fifo.write_binary[3]",
           "u_core.u_sample_fifo.write_gray", "u_core.u_sample_if.cfg_ack_toggle",
+          "u_core.u_sample_if.cfg_armed",
           "u_core.u_spi_slave.cmd_toggle", "u_core.u_spi_slave.frame_toggle",
           "u_core.u_tracking.u_sequencer.cfg_toggle"]
-reason = "toggle handshakes and Gray-coded FIFO pointers, one bit changing at a time"
+reason = "toggle handshakes, the sample side's armed level and Gray-coded FIFO pointers, one bit changing at a time"
 
 [[crossing]]
 scheme = "reset"

@@ -59,6 +59,7 @@ module track_engine_tb #(
   logic [3:0]  cfg_gain;
   logic [19:0] cfg_length;
   logic        cfg_ack_toggle_sync = 1'b0;
+  logic        cfg_armed_sync = 1'b1;
   logic        seq_run = 1'b0;
   logic        seq_running;
   logic [2:0]  seq_slot;
@@ -112,6 +113,7 @@ module track_engine_tb #(
     .cfg_gain             (cfg_gain),
     .cfg_length           (cfg_length),
     .cfg_ack_toggle_sync  (cfg_ack_toggle_sync),
+    .cfg_armed_sync       (cfg_armed_sync),
     .seq_run              (seq_run),
     .seq_running          (seq_running),
     .seq_slot             (seq_slot),
