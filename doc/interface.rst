@@ -168,12 +168,14 @@ scan_out                          output delay 0 ns to 10 ns   clk_core, shift
 =========================
 
 ``fe_gain`` changes on the adc_clk edge that captures the first sample of a
-slot and holds the gain of that slot's header. ``time_mark`` is high for the
-one sample period that starts on the edge capturing the first sample of slot
-0. ``irq`` is the OR of ``IRQ_STATUS & IRQ_MASK`` and ``status`` is
-``STATUS.acq_busy`` OR ``STATUS.bist_busy``. Both pass through two-stage
-synchronisers into the sample domain. They follow the registers within
-three sample periods (367 ns) and need adc_clk running.
+slot and holds the gain of that slot's header. While the slot timer is idle,
+``fe_gain`` holds the gain of the last slot that it ran, or 0 after ``rst_n``
+or a sample soft reset. ``time_mark`` is high for the one sample period that
+starts on the edge capturing the first sample of slot 0. ``irq`` is the OR of
+``IRQ_STATUS & IRQ_MASK`` and ``status`` is ``STATUS.acq_busy`` OR
+``STATUS.bist_busy``. Both pass through two-stage synchronisers into the
+sample domain. They follow the registers within three sample periods (367 ns)
+and need adc_clk running.
 
 *********
 3  SPI
@@ -353,17 +355,20 @@ Bits   Field         Access  Reset  Description
 =====  ============  ======  =====  ===========================================================
 
 CTRL is written as a whole, so every write gives all five bits. ``seq_run``
-is changed only by a CTRL write. A write that sets ``seq_run`` is refused if
+is changed only by a CTRL write, and a write that leaves ``seq_run`` at 1 does
+not restart the sequencer. A write that sets ``seq_run`` is refused if
 either reset bit is 1 after the write, if the same write sets ``bist_start``,
 or while BIST runs. ``seq_run`` then becomes 0 and ``ERROR.soft_reset_access``
 is set, and the other bits of the write take effect. Every write that sets a
 reset bit or starts BIST therefore leaves ``seq_run`` at 0.
 
-After ``sample_reset`` is cleared, ``seq_run`` must be set by a later write
-frame. A single write that clears ``sample_reset`` and sets ``seq_run`` is
-accepted, but the sample side can take the first slot configuration as
-already acknowledged, and no slot then starts until ``seq_run`` is cleared and
-set again.
+A single write that clears ``sample_reset`` or ``core_reset`` and sets
+``seq_run`` is accepted and starts the sequencer. The sequencer holds the first
+slot configuration until the sample side is out of reset and armed
+(specification 4.3), and slot 0 then starts within a few samples, as after any
+start (specification 8.1). A start after ``rst_n`` or a BIST run behaves in the
+same way, and a start that is accepted while adc_clk is stopped waits until
+adc_clk runs.
 
 ``bist_invert`` is taken when a run starts and can be changed during a run
 without effect on it. A ``bist_start`` while a run is in progress is ignored
@@ -374,9 +379,9 @@ and sets no error.
 
 STATUS shows the state of the units. Its reset value is 0x00000080.
 
-=======  ==============  ======  =====  ==============================================================
+=======  ==============  ======  =====  =======================================================================================
 Bits     Field           Access  Reset  Description
-=======  ==============  ======  =====  ==============================================================
+=======  ==============  ======  =====  =======================================================================================
 [0]      acq_busy        RO      0      acquisition controller busy (datapath)
 [1]      acq_done        RO      0      a search completed, cleared by an accepted ACQ_START (datapath)
 [2]      spectrum_valid  RO      0      C holds the spectrum of ACQ_PRN (datapath)
@@ -386,8 +391,8 @@ Bits     Field           Access  Reset  Description
 [6]      seq_running     RO      0      sequencer or its last loop pass running (datapath)
 [7]      meas_empty      RO      1      measurement FIFO empty (datapath)
 [12:8]   meas_count      RO      0      entries not yet popped, 0 to 16 (datapath)
-[15:13]  seq_slot        RO      0      slot being correlated (datapath)
-=======  ==============  ======  =====  ==============================================================
+[15:13]  seq_slot        RO      0      slot being correlated, the last slot while stopped, 0 after a datapath reset (datapath)
+=======  ==============  ======  =====  =======================================================================================
 
 4.5  ERROR (0x003)
 ==================
@@ -395,18 +400,18 @@ Bits     Field           Access  Reset  Description
 ERROR holds sticky error flags. Writing 1 clears a bit, and a new error in the
 same cycle keeps it set.
 
-=====  ==================  ======  =====  ===============================================================
+=====  ==================  ======  =====  ==================================================================================
 Bits   Field               Access  Reset  Set when
-=====  ==================  ======  =====  ===============================================================
+=====  ==================  ======  =====  ==================================================================================
 [0]    t_refused           RW1C    0      a T window access meets STATUS.acq_busy = 1
 [1]    s_write_refused     RW1C    0      an S window write meets seq_running = 1, or a STAGE write meets go = 1
 [2]    meas_overflow       RW1C    0      a push meets a full measurement FIFO
 [3]    capture_aborted     RW1C    0      a slot boundary arrives before the capture is complete
 [4]    read_late           RW1C    0      a read word missed its deadline and has been shifted out
-[5]    acq_refused         RW1C    0      an ACQ_PRN or ACQ_START write meets acq_busy = 1
+[5]    acq_refused         RW1C    0      a write to ACQ_PRN, or to ACQ_START with bit 31 set, while acq_busy is 1 is refused
 [6]    soft_reset_access   RW1C    0      an access meets logic in reset (section 6.2)
 [7]    bad_address         RW1C    0      an access to an unmapped address
-=====  ==================  ======  =====  ===============================================================
+=====  ==================  ======  =====  ==================================================================================
 
 4.6  IRQ_STATUS (0x004) and IRQ_MASK (0x005)
 ============================================
@@ -451,11 +456,11 @@ ACQ_NOISE    [31:0]   RO      0      noise[42:11], the mean of m
 ACQ_CYCLES   [31:0]   RO      0      cycles of the last search, forward FFT start to peak valid
 ===========  =======  ======  =====  =====================================================================
 
-A write to ACQ_PRN or ACQ_START while ``acq_busy`` is 1 is refused, and ACQ_PRN
-keeps its value. A start with ``spectrum_valid`` = 0 runs the code spectrum
-pass for the PRN held in ACQ_PRN. ACQ_FREQ is not refused while busy, and a
-value written after the start has been accepted applies to the next
-acquisition. The acquisition sequence, the capture abort and the phase
+A write to ACQ_PRN, or to ACQ_START with bit 31 set, while ``acq_busy`` is 1 is
+refused, and ACQ_PRN keeps its value. A start with ``spectrum_valid`` = 0 runs
+the code spectrum pass for the PRN held in ACQ_PRN. ACQ_FREQ is not refused
+while busy, and a value written after the start has been accepted applies to
+the next acquisition. The acquisition sequence, the capture abort and the phase
 conversion are given in specification 7.1 and 7.2.
 
 4.8  Staging and sequencer registers (0x020 to 0x024)
@@ -560,8 +565,9 @@ The meetings on the memories are listed below.
        never meet.
    * - F0 to F3, C0, C1
      - code spectrum pass, capture and search
-     - One acquisition controller runs them in sequence. ``ACQ_PRN`` and
-       ``ACQ_START`` writes while busy are refused (``acq_refused``).
+     - One acquisition controller runs them in sequence. A write to
+       ``ACQ_PRN``, or to ``ACQ_START`` with bit 31 set, while busy is
+       refused (``acq_refused``).
    * - A0, A1
      - sequencer dump and loop processor reads
      - The sequencer has priority, and a loop processor read already issued
@@ -631,8 +637,10 @@ The meetings of host accesses with updates by the units are listed below.
        remain.
    * - CTRL.seq_run
      - host write and a reset bit or BIST start
-     - A write that sets ``seq_run`` together with a reset bit or
-       ``bist_start``, or while BIST runs, is refused (section 4.3).
+     - A write that sets ``seq_run`` and leaves a reset bit at 1, or sets
+       ``bist_start``, or comes while BIST runs, is refused (section 4.3). A
+       write that clears the reset bits and sets ``seq_run`` is accepted, and
+       slot 0 starts once the sample side is ready.
    * - CTRL.bist_start
      - write while a run is in progress
      - Ignored without an error. The run continues with its own
@@ -675,8 +683,10 @@ The meetings of host accesses with updates by the units are listed below.
    * - Slot configuration
      - sequencer and slot timer
      - One configuration is pending at most. The sequencer sends the next one
-       only after the acknowledge and after that slot's contexts are loaded,
-       and the slot timer applies it at the next boundary.
+       only while ``seq_run`` is 1 and the sample side is armed
+       (specification 4.3), after the acknowledge and after that slot's
+       contexts are loaded, and the slot timer applies it at the next
+       boundary.
 
 ***********
 6  Resets
@@ -705,17 +715,20 @@ lengths is given in specification 4.4.
      - set and cleared by two write frames (1.28 us at 25 MHz)
      - status low, irq from the register file, fe_gain and time_mark from the
        slot timer until it goes idle, at most two slots later
-     - Datapath registers at their reset values, seq_run and go cleared,
-       T, S and C undefined, spectrum_valid 0.
+     - Datapath registers at their reset values, go cleared, seq_run 0
+       unless the releasing write sets it, T, S and C undefined,
+       spectrum_valid 0.
    * - ``CTRL.sample_reset``
      - set and cleared by two write frames (1.28 us at 25 MHz)
      - fe_gain, irq, time_mark and status low
-     - Slot timer idle, FIFO empty, seq_run cleared. A configuration is
-       accepted from 3 adc_clk edges after the release (specification 4.4).
+     - Slot timer idle, FIFO empty, seq_run 0 unless the releasing write sets
+       it. The sample side is armed 3 adc_clk edges after the release, and
+       the sequencer sends its first configuration only then (specification
+       4.3).
    * - BIST run
      - the run
      - status high
-     - As the core soft reset.
+     - As the core soft reset, with seq_run 0.
    * - ``spi_cs_n`` high
      - 40 ns
      - spi_miso low
@@ -738,12 +751,12 @@ returns 0.
      - Every SPI transaction. Frames clocked while ``rst_n`` is low make no
        frame event.
    * - ``CTRL.core_reset`` = 1, or BIST running, and 1 core cycle after
-     - T and S windows, ACQ_PRN to ACQ_CYCLES, STAGE0 to STAGE_CTRL,
-       MEAS_DATA, and a write setting seq_run, each with
-       ``ERROR.soft_reset_access``.
+     - T and S windows, ACQ_PRN to ACQ_CYCLES, STAGE0 to STAGE_CTRL and
+       MEAS_DATA, each with ``ERROR.soft_reset_access``. A write setting
+       seq_run is refused as in section 4.3.
    * - ``CTRL.sample_reset`` = 1
-     - A write setting seq_run, with ``ERROR.soft_reset_access``. ADC samples
-       are discarded.
+     - A write setting seq_run that leaves ``sample_reset`` at 1, with
+       ``ERROR.soft_reset_access``. ADC samples are discarded.
 
 SEQ_SWAP is not refused and reads its reset value while the datapath is in
 reset. The first access after a soft reset is cleared comes at least one frame

@@ -119,17 +119,17 @@ is 1 ms or 117,500 core cycles.
 The crossings between the clocks use the structures below. No other
 signal crosses a clock boundary.
 
-==================================  ===============  ==========================================================
+==================================  ===============  ===================================================================
 Crossing                            Direction        Structure
-==================================  ===============  ==========================================================
+==================================  ===============  ===================================================================
 Sample stream                       sample to core   8-word FIFO, Gray pointers, two-stage synchronisers
-Slot configuration                  core to sample   held slot, gain and length, toggle and acknowledge toggle
+Slot configuration                  core to sample   held slot, gain and length, toggle, acknowledge toggle, armed level
 Command and write frames            SPI to core      held command or word, toggle through two stages
 Read word                           core to SPI      held word, toggle through two stages
 spi_cs_n                            pin to core      two-stage synchroniser (transaction end)
 irq, status                         core to sample   two-stage synchronisers before the output registers
 Soft reset bits, reset pin          to each domain   reset synchroniser, asynchronous assertion
-==================================  ===============  ==========================================================
+==================================  ===============  ===================================================================
 
 3.3  Modes
 ==========
@@ -233,14 +233,14 @@ In idle (section 10) clk_core reaches only these registers without a gate:
 the registers of ``reg_file`` and ``slot_sequencer`` that no gate above holds
 (state machines, counters, synchronisers, flags, the read tag pipeline and a
 few short fields), the sample FIFO's read valid flag and write pointer
-synchronisers, the slot configuration acknowledge synchroniser, the
-measurement FIFO pointers, the reset synchronisers and hold registers, the
-acquisition controller's state and gate enable registers, which must see a
-command while the gate is closed, and the read strobe and BIST bus registers
-of the S, A0 and A1 wrappers, which share the macro clock net (section 5.2).
-The limit on idle power counts the clock tree above the gates, so the
-registers that idle does not need are kept off this sub-tree (run 15 idle
-ratio 30.6% against 15%).
+synchronisers, the slot configuration acknowledge and armed-level
+synchronisers, the measurement FIFO pointers, the reset synchronisers and
+hold registers, the acquisition controller's state and gate enable registers,
+which must see a command while the gate is closed, and the read strobe and
+BIST bus registers of the S, A0 and A1 wrappers, which share the macro clock
+net (section 5.2). The limit on idle power counts the clock tree above the
+gates, so the registers that idle does not need are kept off this sub-tree
+(run 15 idle ratio 30.6% against 15%).
 
 **********
 4  Resets
@@ -304,9 +304,9 @@ alike, and a rise of ``spi_cs_n`` makes no frame event.
 The crossing reset is formed from any of the hard reset, the core datapath
 reset and the sample soft reset. It resets both sides of the sample FIFO
 pointers, the sample side of the slot configuration handshake and the core-side
-synchroniser of its acknowledge. It is asserted on both sides at once and
-released through each side's own synchroniser, so the FIFO is empty and no
-pointer is left half-changed.
+synchronisers of its acknowledge and of its armed level. It is asserted on both
+sides at once and released through each side's own synchroniser, so the FIFO is
+empty and no pointer is left half-changed.
 
 The core side of the slot configuration handshake belongs to the sequencer and
 is reset by the core datapath reset alone. A sample soft reset therefore leaves
@@ -315,9 +315,18 @@ time, the sample side ignores the held data after its reset, takes the
 synchronised toggle as it stands 3 adc_clk edges after the reset ends, and
 accepts a new configuration only from then on.
 
+On that third edge the sample side also sets a registered armed level, which
+stays 1 until the next crossing reset. The level reaches the sequencer through
+a two-stage synchroniser that the core side of the crossing reset clears, and
+the sequencer sends a slot configuration only while the synchronised level
+is 1. No configuration is therefore sent into the reset or the arming, where it
+would be lost. A start that is accepted while the sample side is in reset,
+still arming or without adc_clk waits until the level arrives (section 8.1).
+
 Resets applied together act as their union, and they may be released in any
 order. After any reset of either domain the host loads the schedule again where
-needed and sets ``CTRL.seq_run``.
+needed and sets ``CTRL.seq_run``, either in the write that releases the reset or
+in a later one.
 
 In shift mode all asynchronous resets are ``rst_n`` itself. A test multiplexer
 follows each reset synchroniser, the ``spi_cs_n`` reset, each soft reset bit and
@@ -348,11 +357,12 @@ Sample soft reset      release in 2 adc_clk edges plus one period (367 ns), then
 =====================  ========================================================================  ===================
 
 A soft reset is set by one write frame and cleared by a later one. At 25 MHz
-two data frames are at least 32 SPI periods (1.28 us) apart. That covers the
-733 ns that the sample side needs after a sample soft reset, so a ``seq_run``
-write in the next frame sends a configuration that the slot timer accepts. The
-1 us of ``rst_n`` covers its 3 core cycles and also an ADC clock that is still
-starting when the reset is released.
+two data frames are at least 32 SPI periods (1.28 us) apart, which covers the
+733 ns that the sample side needs after a sample soft reset. A start does not
+depend on that time, because the sequencer holds the first configuration until
+the sample side is armed (section 4.3). The 1 us of ``rst_n`` covers its 3
+core cycles and also an ADC clock that is still starting when the reset is
+released.
 
 4.5  State after a reset
 ========================
@@ -476,13 +486,13 @@ The forward twiddle is W^e = c - j s and the inverse twiddle is its conjugate.
 S holds eight slots of 32 words. The word address is 32 x slot + offset, with
 the offsets below. At N = 10 a slot fills all of its 32 words.
 
-==============  =========================================================
+==============  ===============================================================================
 Offset          Content
-==============  =========================================================
+==============  ===============================================================================
 0               header0: gain [23:20], length [19:0], bits [31:24] zero
-1               header1: channel enable mask [9:0], other bits zero
+1               header1: channel enable mask [9:0], bits at and above N ignored, other bits zero
 2 + 3c + w      context word w of channel c
-==============  =========================================================
+==============  ===============================================================================
 
 The three context words of a channel are given below.
 
@@ -698,17 +708,18 @@ runs its three jobs strictly in sequence. It is idle or busy, and
   first if ``spectrum_valid`` is 0, for the PRN held in ``ACQ_PRN``. The
   capture is armed only when that pass has finished. It then waits for the
   next tagged first sample of the selected slot, captures 8,184 samples from it
-  and runs the search. ``ACQ_FREQ`` and the epoch counter are taken with the
-  first captured sample.
-- A write to ``ACQ_PRN`` or ``ACQ_START`` while busy is refused and sets
-  ``ERROR.acq_refused``. The job in progress is not disturbed.
+  and runs the search. ``ACQ_FREQ`` is taken when the start is accepted, and
+  the epoch counter with the first captured sample.
+- A write to ``ACQ_PRN``, or to ``ACQ_START`` with go set, while busy is
+  refused and sets ``ERROR.acq_refused``. The job in progress is not disturbed.
 - A command that arrives in the same cycle as a host access to T is accepted,
   and the T access is refused.
 
 Capture starts at the tagged first sample so that the peak phase has a time
 reference that tracking can use. If a tagged first sample of any slot arrives
-before the 8,184th sample, the capture stops, ``ERROR.capture_aborted`` is set,
-the results are not changed and the controller returns to idle. The captured
+as the 2nd to the 8,184th sample of the capture, the capture stops,
+``ERROR.capture_aborted`` is set, the results are not changed and the
+controller returns to idle. The captured
 slot must therefore be at least 8,184 samples long. The controller waits for
 its slot's first sample for as long as it takes, also while the sequencer is
 stopped, and only a core reset or BIST run ends the wait.
@@ -723,15 +734,21 @@ capture sets neither ``acq_done`` bit.
 ========================
 
 The peak index k refers to the tagged first sample of the captured slot visit.
-The code phase of that beacon at the first sample of its slot is
+Captured point k sums the samples of its half-chip interval (section 6.2), but
+code point k is the chip at the start of that interval (section 6.6), so the
+correlation peaks half a point late. The code phase of the beacon at the first
+sample of its slot is therefore
 
 ::
 
-    P0 = ((2048 - k) mod 2048) * 1023 / 2048 chips
+    P0 = (((2048 - k) mod 2048) - 1/2) x 1023/2048 chips
 
-which the host writes into W1 as chip and fraction, with W0 equal to the
-capture frequency word. The point spacing is half a chip, so P0 is within a
-quarter chip, inside the span of the very-early and very-late correlators.
+taken modulo 1,023 chips where it is negative (k = 0). The host writes P0 into
+W1 as chip and fraction, with W0 equal to the capture frequency word. Without
+noise P0 is within 0.32 chip of the beacon's code phase. That is more than the
+quarter chip at which the very-early and very-late correlators sit
+(section 6.9), so the beacon can lie outside their span at hand-over, but it
+lies well inside the one-chip half-width of the correlation peak.
 
 7.3  Butterfly pipeline
 =======================
@@ -806,12 +823,20 @@ Total                                        14,471
 ===================
 
 The sequencer runs the slots 0 to 7 in turn while ``CTRL.seq_run`` is 1. When
-started, it clears the epoch counter, reads slot 0's header, sends its gain and
-length to the sample domain and prefetches slot 0's contexts. The slot timer
-in ``sample_if`` is idle until a configuration arrives and then starts that
-slot at the next sample. At each boundary it starts the pending slot, or goes
-idle if none is pending, in which case samples carry first = 0 and the last
-slot number.
+started, it clears the epoch counter, prefetches slot 0's header and contexts
+and then sends slot 0's gain and length to the sample domain. It sends a slot
+configuration only while ``seq_run`` is 1 and the sample side is armed
+(section 4.3), once the previous configuration has been acknowledged and the
+slot's contexts are loaded. A start that is accepted while the sample side is
+in reset, still arming or without adc_clk therefore waits. The crossing reset
+is released on the sample side about 2 adc_clk edges after its request ends,
+the arming takes 3 more, and the armed level reaches the sequencer 2 core
+cycles later. The configuration then crosses as at any start, so slot 0 starts
+within a few samples of the sample side becoming ready. The slot timer in
+``sample_if`` is idle until a configuration arrives and then starts that slot
+at the next sample. At each boundary it starts the pending slot, or goes idle
+if none is pending, in which case samples carry first = 0 and the last slot
+number.
 
 Each FIFO word is 12 bits: first [11], slot [10:8], I [7:4], Q [3:0]. The
 sequencer owns the FIFO read port, pops each word whether it runs or not and
@@ -834,7 +859,18 @@ When ``CTRL.seq_run`` is cleared, the sequencer abandons the current slot
 without a dump and sends no further configuration. A stop during a swap lets
 that dump and the loop pass that follows it finish first. ``STATUS.seq_running``
 falls when the loop processor has finished any pass in progress. The slot
-timer completes the slot that it already holds and then goes idle.
+timer completes the slot that it is running and a slot whose configuration it
+has already taken, and then goes idle.
+
+A sample soft reset clears ``seq_run`` and, during a swap, also ends the
+stream hold (section 8.2). The dump and its loop pass then finish as after a
+stop, ``STATUS.seq_running`` falls when the pass ends, and S takes host writes
+while the reset is still held. A later start, also one in the write that
+releases the reset, starts slot 0 as any start does.
+
+After a start the slot timer may first run slots configured before the stop,
+with their gains and time_mark. A slot 0 among them may begin the first epoch,
+or slot 0 runs again.
 
 8.2  Context swap
 =================
@@ -846,6 +882,11 @@ into the channels in one cycle, and the 5N sums of the ending slot are shifted
 out to A0 and A1 two per cycle through a chain that passes from channel to
 channel. The stream then resumes, and the loop processor is told to process the
 ending slot.
+
+The sequencer holds the stream from the boundary sample until the dump lets it
+resume. The hold also ends when the core side of the crossing reset is
+asserted, because that reset empties the sample FIFO with the boundary sample
+in it, and no later pop would end the hold.
 
 The latency from the adc_clk edge that captures the boundary sample at the pins
 to that sample's correlation must stay within the swap target of section 1. It
@@ -1487,28 +1528,41 @@ scan chain trace.
 The self-checking testbench is written from this specification and the
 interface specification. Its runs are listed below.
 
-==================  ==============================================================================
+==================  ==================================================================================
 Run                 Checks
-==================  ==============================================================================
+==================  ==================================================================================
 test=workload       virus window, search count, engine busy through the window, power activity
 test=idle           idle window for the power ratio
 test=acquisition    capture at a slot, peak, phase and visit, refusal while busy, capture abort
 test=tracking       loop updates, staging at each point of a pass, measurements, FIFO overflow
 test=swap           SEQ_SWAP at every boundary, fe_gain on the boundary edge, time_mark
-test=resets         each reset alone and together, mid-traffic, at minimum length, first access after
+test=resets         each reset alone and together, mid-traffic, at minimum length, first access after,
+                    starts with adc_clk stopped, sample soft reset inside a swap
 test=spi            frames, bursts, early spi_cs_n rise, odd frame counts, read roll-back, refusals
 test=bist           March C- pass, self-test fail, memories and spectrum_valid after a run
-test=release_start  seq_run set by the write that clears sample_reset, slots after it, restart
+test=release_start  seq_run set by the write that clears sample_reset, slot 0 in each of 16 rounds,
+                    the epoch after it, restart
 test=last_busy      ACQ_PRN and ACQ_START in the last busy cycle of a pass, the searches after them
-==================  ==============================================================================
+==================  ==================================================================================
 
 The run test=release_start sets ``CTRL.seq_run`` in the write that clears
-``CTRL.sample_reset``, once after a long sample reset and once as the second
-frame of a burst whose first frame sets the reset. Each write must be accepted,
-so ``seq_run`` reads 1 and no ERROR bit is set. For one epoch and a slot after
-it, slot 0 must either start as after a normal start or no slot may start
-while ``seq_run`` stays 1. Clearing ``seq_run`` and setting it again must then
-start slot 0 and a whole epoch of slots with their gains.
+``CTRL.sample_reset``, in 16 rounds with no channel enabled in slot 0, so that
+the first configuration is ready while the sample side is still leaving reset.
+The rounds alternate a reset set by an earlier transaction with one set by the
+first frame of a burst whose second frame releases it, and they step the write
+through the sample period. Each write must be accepted, so ``seq_run`` reads 1
+and no ERROR bit is set, and slot 0 must start within 64 samples in every
+round. In the first two rounds a whole epoch of slots with their gains
+follows, and clearing ``seq_run`` and setting it again must start slot 0
+again.
+
+The run test=resets also checks starts that wait for the sample side. A start
+accepted after a core soft reset, and one accepted after a BIST run, while
+adc_clk is stopped must start slot 0 when adc_clk starts 1 to 60 us later. A
+sample soft reset set inside a context swap must let ``STATUS.seq_running``
+fall when the loop pass ends, and an S write must be accepted while the reset
+is held. A start in the write that releases the reset must then start slot 0
+with the epoch counter cleared.
 
 The run test=last_busy places a second write a whole number of core cycles
 after the ACQ_PRN write that starts a code spectrum pass, with both frames

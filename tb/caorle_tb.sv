@@ -16,6 +16,7 @@ module caorle_tb;
 
   real core_period_ns = 8.51;
   bit  core_clock_held = 1'b0;      // holds clk_core low from its next falling edge
+  bit  adc_clock_held  = 1'b0;      // holds adc_clk low from its next falling edge
 
   // rst_n and spi_cs_n start at the other level, so that the first chip reset
   // makes edges: a simulated asynchronous reset that is low from time zero
@@ -71,7 +72,11 @@ module caorle_tb;
   // The sample clock starts at an odd phase, so its edges walk through every core cycle.
   initial begin
     #(SAMPLE_PERIOD_NS * 0.37);
-    forever #(SAMPLE_PERIOD_NS / 2.0) adc_clk = ~adc_clk;
+    forever begin
+      #(SAMPLE_PERIOD_NS / 2.0);
+      if (adc_clk || !adc_clock_held)
+        adc_clk = ~adc_clk;
+    end
   end
 
   // ==========================================================================
@@ -122,7 +127,8 @@ module caorle_tb;
     string name;
     if ($value$plusargs("test=%s", name))
       watchdog_us = (name == "tracking") ? 20000.0 : (name == "workload") ? 16000.0 :
-                    (name == "acquisition") ? 20000.0 : (name == "last_busy") ? 14000.0 : 6000.0;
+                    (name == "acquisition") ? 20000.0 : (name == "last_busy") ? 14000.0 :
+                    (name == "resets") ? 12000.0 : (name == "release_start") ? 10000.0 : 6000.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: run still going after %0.0f us", watchdog_us));
@@ -222,6 +228,7 @@ module caorle_tb;
 
   source_t     sample_source  = SOURCE_ZERO;
   longint      sample_index   = -1;          // sample captured by the latest rising edge
+  realtime     sample_time    = 0.0;         // time of that edge
 
   // Playback of vector samples, repeated every play_period samples when that is nonzero
   logic [7:0]  play_data      [0:131071];
@@ -229,8 +236,10 @@ module caorle_tb;
   longint      play_start     = -1;
   longint      play_period    = 0;
 
-  always @(posedge adc_clk)
+  always @(posedge adc_clk) begin
     sample_index <= sample_index + 1;
+    sample_time  <= $realtime;
+  end
 
   function automatic logic [7:0] sample_value(input longint index);
     longint offset;

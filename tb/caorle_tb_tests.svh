@@ -922,6 +922,207 @@
     check(time_mark === 1'b0, "time_mark high after the long slot's sample reset");
   endtask
 
+  // The last SPI edge of the sample soft reset write lands 1 ns plus offset
+  // core cycles after the adc_clk edge that follows a slot's first sample, so
+  // the reset meets the stream held for the context swap. With every channel
+  // enabled a start waits for slot 0's contexts and code generator steps. The
+  // last round of seed 1 resets in the swap into slot 0 of a second epoch and
+  // moves slot 0 to a capture length, whose capture gives the visit of the
+  // first epoch after the start.
+  localparam int SWAP_ROUNDS        = 5;
+  localparam int SWAP_START_SAMPLES = 128;
+
+  task automatic sample_reset_in_swap();
+    int          lengths [8] = '{320, 448, 384, 640, 304, 512, 576, 352};
+    int          offsets [2][SWAP_ROUNDS] = '{'{1, 5, 9, 22, 36}, '{3, 7, 14, 30, 0}};
+    logic [9:0]  masks   [8];
+    logic [31:0] value;
+    logic [9:0]  address;
+    logic [31:0] word;
+    longint      boundary;
+    longint      start_index;
+    realtime     moment;
+    realtime     limit;
+    int          offset;
+    bit          capture;
+    string       what;
+
+    foreach (masks[index])
+      masks[index] = all_channels();
+    build_schedule(lengths, masks);
+    sample_source = SOURCE_RANDOM;
+    read_status(value);
+    if (value[ST_SEQ_RUNNING] !== 1'b0)
+      stop_sequencer();
+    drain_measurements();
+    load_schedule(1'b1);
+    reset_chains();
+    start_sequencer();
+    wait_first_slot("sample resets in a swap");
+
+    for (int round = 0; round < SWAP_ROUNDS; round++) begin
+      offset  = offsets[seed % 2][round];
+      capture = seed % 2 == 1 && round == SWAP_ROUNDS - 1;
+      what    = $sformatf("a sample reset %0d core cycles into a swap", offset);
+
+      // A few slots tracked
+      if (!predict_on) begin
+        stop_sequencer();
+        start_sequencer();
+        wait_first_slot({"restart before ", what});
+      end
+      repeat (2) begin
+        if (predict_on)
+          @(boundary_event);
+        drain_measurements();
+      end
+      while (predict_on && (predict_next < sample_index + 40 || (capture && predict_slot != 7))) begin
+        @(boundary_event);
+        drain_measurements();
+      end
+
+      // Reset placed against the next boundary
+      boundary = predict_next;
+      moment   = sample_time + real'(boundary + 1 - sample_index) * SAMPLE_PERIOD_NS + 1.0 +
+                 real'(offset) * core_period_ns;
+      fork
+        timed_write(ADDR_CTRL, CTRL_SAMPLE_RESET, moment);
+        begin
+          wait (sample_index > boundary);
+          expect_sample_reset();
+        end
+      join
+
+      // Stopped while the reset is held
+      #((40.0 + 15.0 * real'(round)) * 1000.0);
+      read_status(value);
+      check(value[ST_SEQ_RUNNING] === 1'b0, {"STATUS.seq_running still set after ", what});
+      expect_register(ADDR_CTRL, 32'h1F, CTRL_SAMPLE_RESET, {"CTRL after ", what});
+      if (capture) begin
+        address = {WINDOW_SCHEDULE, 8'd0};
+        word    = {schedule_image[0][31:20], 20'd8200};
+      end else begin
+        address = {WINDOW_SCHEDULE, 8'(32 * 7 + 2)};
+        word    = 32'($urandom_range(4000)) - 2000;
+      end
+      reg_write(address, word);
+      expect_register(address, 32'hFFFF_FFFF, word, {"S word written after ", what});
+      expect_errors(32'h0, what);
+      schedule_image[address[7:0]] = word;
+      decode_schedule();
+
+      // Capture of slot 0 armed before the start
+      if (capture) begin
+        reg_write(ADDR_ACQ_PRN, 32'h0000_0155);
+        poll_status(ST_ACQ_BUSY, 1'b0, 400.0, {"code spectrum pass after ", what});
+        reg_write(ADDR_ACQ_START, 32'h8000_0000);
+      end
+
+      // Start in the write that releases the reset
+      expect_sequencer_start();
+      start_index = sample_index;
+      reg_write(ADDR_CTRL, CTRL_SEQ_RUN);
+      gain_free = 1'b0;
+      expect_register(ADDR_CTRL, 32'h1F, CTRL_SEQ_RUN, {"CTRL after the start that releases ", what});
+      expect_errors(32'h0, {"the start that releases ", what});
+      if (!predict_on)
+        wait_first_slot({"the start that releases ", what});
+      if (predict_on) begin
+        check(slot_start[0] <= start_index + SWAP_START_SAMPLES,
+              $sformatf("slot 0 started %0d samples after the start that releases %s", slot_start[0] - start_index,
+                        what));
+        $display("[%0.1f ns] %s: slot 0 started %0d samples after the start", $realtime, what,
+                 slot_start[0] - start_index);
+      end
+
+      // Visit of the first epoch, measurements streamed during the search
+      if (capture) begin
+        if (predict_on)
+          @(boundary_event);
+        limit = $realtime + 2.0e6;
+        do begin
+          drain_measurements();
+          read_status(value);
+        end while (value[ST_ACQ_DONE] !== 1'b1 && $realtime < limit);
+        check(value[ST_ACQ_DONE] === 1'b1, {"no search after the capture of slot 0 after ", what});
+        expect_register(ADDR_ACQ_RESULT, 32'hFF07_0000, 32'h0, {"ACQ_RESULT slot and visit after ", what});
+      end
+    end
+    repeat (2) begin
+      if (predict_on)
+        @(boundary_event);
+      drain_measurements();
+    end
+    stop_sequencer();
+    drain_measurements();
+    expect_errors(32'h0, "sample resets in a swap");
+  endtask
+
+  // Start written while adc_clk is stopped, after a core reset or a BIST run,
+  // with the sequencer running before it. Slot 0 of the schedule enables no
+  // channel, so its configuration is ready at once.
+  localparam int CLOCK_START_SAMPLES = 16;
+
+  task automatic stopped_clock_start(input bit bist, input real delay_us, input string reset_name);
+    longint      clock_index;
+    realtime     start_time;
+    string       what;
+
+    what = $sformatf("a start written after a %s with adc_clk stopped for %0.0f us", reset_name, delay_us);
+
+    // A slot or two, then stopped
+    if (predict_on)
+      @(boundary_event);
+    stop_sequencer();
+    drain_measurements();
+
+    // Reset with adc_clk held low
+    adc_clock_held = 1'b1;
+    wait (adc_clk === 1'b0);
+    if (bist) begin
+      reg_write(ADDR_CTRL, CTRL_BIST_START);
+      poll_status(ST_BIST_DONE, 1'b1, 3000.0, {"BIST before ", what});
+      expect_register(ADDR_STATUS, 32'h48, 32'h0, {"STATUS.bist_busy or seq_running after the BIST before ", what});
+    end else begin
+      reg_write(ADDR_CTRL, CTRL_CORE_RESET);
+      reg_write(ADDR_CTRL, 32'h0);
+    end
+    expect_errors(32'h0, {reset_name, " with adc_clk stopped"});
+
+    // Start accepted, adc_clk started delay_us after it
+    load_schedule(1'b1);
+    reset_chains();
+    start_sequencer();
+    start_time = $realtime;
+    fork
+      begin
+        wait_until_time(start_time + delay_us * 1000.0);
+        clock_index    = sample_index;
+        adc_clock_held = 1'b0;
+      end
+      begin
+        expect_register(ADDR_CTRL, 32'h1F, CTRL_SEQ_RUN, {"CTRL after ", what});
+        expect_errors(32'h0, what);
+        expect_register(ADDR_STATUS, 32'h40, 32'h40, {"STATUS.seq_running after ", what});
+      end
+    join
+
+    // Slot 0 within a few samples, then the slots after it
+    if (!predict_on)
+      wait_first_slot(what);
+    if (predict_on)
+      check(slot_start[0] <= clock_index + CLOCK_START_SAMPLES,
+            $sformatf("slot 0 started %0d samples after adc_clk started (%s)", slot_start[0] - clock_index, what));
+    repeat (2) begin
+      if (predict_on)
+        @(boundary_event);
+    end
+    if (predict_on)
+      $display("[%0.1f ns] %s: slot 0 started %0d samples after adc_clk", $realtime, what, slot_start[0] - clock_index);
+    drain_measurements();
+    expect_errors(32'h0, {"the slots after ", what});
+  endtask
+
   task automatic test_resets();
     int          lengths [8] = '{256, 256, 256, 256, 256, 256, 256, 256};
     logic [9:0]  masks   [8] = '{default: 10'd0};
@@ -1083,6 +1284,25 @@
     sample_reset_irq_release();
     long_slot(lengths, masks);
     expect_errors(32'h0, "resets");
+    sample_reset_in_swap();
+
+    // Starts with adc_clk stopped, after rst_n. The stops move adc_clk off the
+    // grid of sample_edge_time, so they come last.
+    lengths  = '{256, 320, 288, 256, 272, 256, 304, 256};
+    masks    = '{default: 10'd0};
+    masks[1] = all_channels();
+    build_schedule(lengths, masks);
+    sample_source = SOURCE_RANDOM;
+    start_run("starts with adc_clk stopped");
+    load_schedule(1'b1);
+    reset_chains();
+    start_sequencer();
+    wait_first_slot("starts with adc_clk stopped");
+    stopped_clock_start(1'b0, seed % 2 ? 1.0 : 37.0, "core reset");
+    stopped_clock_start(1'b1, seed % 2 ? 60.0 : 14.0, "BIST run");
+    stop_sequencer();
+    drain_measurements();
+    expect_errors(32'h0, "starts with adc_clk stopped");
   endtask
 
   // ==========================================================================
@@ -1343,10 +1563,13 @@
   // ==========================================================================
   // test=release_start : seq_run set by the write that clears sample_reset
   // ==========================================================================
-  // Such a write is accepted, and the sample side may take the first slot
-  // configuration as already acknowledged. Either slot 0 starts as in a normal
-  // start, or no slot starts while seq_run stays 1. Clearing and setting
-  // seq_run again must then start the schedule.
+  // Such a write is accepted and must start slot 0 as a normal start does.
+  // Slot 0 enables no channel, so the sequencer has its configuration ready
+  // within tens of cycles, while the sample side is still leaving reset. The
+  // rounds alternate a reset cleared by a separate transaction with one cleared
+  // by the next frame of a burst, and step the writes through the sample period.
+  localparam int RELEASE_ROUNDS = 16;
+
   task automatic test_release_start();
     int          lengths [8] = '{256, 256, 256, 256, 256, 256, 256, 256};
     logic [9:0]  masks   [8] = '{default: 10'd0};
@@ -1354,6 +1577,7 @@
     longint      release_index;
     int          first_boundary;
     int          started;
+    real         phase_ns;
     string       what;
 
     build_schedule(lengths, masks);
@@ -1364,21 +1588,27 @@
     wait_first_slot("release_start");
 
     started = 0;
-    for (int round = 0; round < 2; round++) begin
-      what = round == 0 ? "a write clearing a long sample reset and setting seq_run"
-                        : "the second frame of a burst clearing sample_reset and setting seq_run";
+    for (int round = 0; round < RELEASE_ROUNDS; round++) begin
+      phase_ns = real'((47 * round) % 122) + 0.37 * real'(round);
+      what     = round % 2 == 0 ?
+                 $sformatf("a write clearing a long sample reset and setting seq_run (round %0d)", round) :
+                 $sformatf("the second frame of a burst clearing sample_reset and setting seq_run (round %0d)", round);
 
       // Sample reset in mid-traffic
       expect_sample_reset();
-      if (round == 0) begin
+      if (round % 2 == 0) begin
         reg_write(ADDR_CTRL, CTRL_SAMPLE_RESET);
         expect_register(ADDR_CTRL, 32'h1F, CTRL_SAMPLE_RESET, "CTRL.seq_run after sample_reset was set");
         poll_status(ST_SEQ_RUNNING, 1'b0, 200.0, "sample reset before the release write");
-        wait_samples($urandom_range(40, 12));
+        wait_samples(round == 0 ? $urandom_range(40, 12) : round);
+        @(posedge adc_clk);
+        #(phase_ns);
         expect_sequencer_start();
         reg_write(ADDR_CTRL, CTRL_SEQ_RUN);
       end else begin
         // Shortest reset: set and cleared by consecutive frames of one transaction
+        @(posedge adc_clk);
+        #(phase_ns);
         expect_sequencer_start();
         burst_words = '{CTRL_SAMPLE_RESET, CTRL_SEQ_RUN};
         burst_write(ADDR_CTRL, 1'b0);
@@ -1391,34 +1621,45 @@
       expect_register(ADDR_CTRL, 32'h1F, CTRL_SEQ_RUN, {"CTRL after ", what});
       expect_register(ADDR_STATUS, 32'h40, 32'h40, {"STATUS.seq_running after ", what});
 
-      // Over one epoch and a slot, slot 0 starts as usual or no slot starts at all
-      wait_sample_index(release_index + epoch_length() + 256);
+      // Slot 0 as after a normal start, then an epoch and a slot in the first
+      // two rounds and two slots in the others
+      if (!predict_on)
+        wait_first_slot(what);
       if (predict_on) begin
         started++;
         check(slot_start[0] <= release_index + 64,
               $sformatf("slot 0 started %0d samples after %s", slot_start[0] - release_index, what));
-      end else begin
-        check(fe_gain === 4'd0 && (last_gain_change < 0 || last_gain_change <= release_index),
-              $sformatf("fe_gain %0d, last changed at sample %0d, with no slot started after %s", fe_gain,
-                        last_gain_change, what));
-        expect_register(ADDR_CTRL, 32'h1F, CTRL_SEQ_RUN, {"CTRL while no slot starts after ", what});
-        expect_register(ADDR_STATUS, 32'h40, 32'h40, {"STATUS.seq_running while no slot starts after ", what});
+        $display("[%0.1f ns] %s: slot 0 started %0d samples after the write", $realtime, what,
+                 slot_start[0] - release_index);
+        if (round < 2) begin
+          wait_sample_index(release_index + epoch_length() + 256);
+        end else begin
+          first_boundary = boundary_count;
+          while (predict_on && boundary_count < first_boundary + 2)
+            @(boundary_event);
+        end
+        check(predict_on, {"slots stopped after ", what});
       end
-      $display("[%0.1f ns] %s: %s", $realtime, what, predict_on ? "slot 0 started" : "no slot started");
 
-      // Recovery by clearing and setting seq_run
-      stop_sequencer();
-      expect_errors(32'h0, {"clearing seq_run after ", what});
-      start_sequencer();
-      wait_first_slot({"restart after ", what});
-      first_boundary = boundary_count;
-      while (boundary_count < first_boundary + 9)
-        @(boundary_event);
-      read_status(value);
-      check(value[ST_SEQ_RUNNING] === 1'b1, {"STATUS.seq_running after the restart that followed ", what});
-      expect_errors(32'h0, {"restart after ", what});
+      // Restart by clearing and setting seq_run
+      if (round < 2 || !predict_on) begin
+        stop_sequencer();
+        expect_errors(32'h0, {"clearing seq_run after ", what});
+        start_sequencer();
+        wait_first_slot({"restart after ", what});
+        first_boundary = boundary_count;
+        while (predict_on && boundary_count < first_boundary + 9)
+          @(boundary_event);
+        read_status(value);
+        check(value[ST_SEQ_RUNNING] === 1'b1, {"STATUS.seq_running after the restart that followed ", what});
+        expect_errors(32'h0, {"restart after ", what});
+      end
     end
-    $display("[%0.1f ns] slot 0 started after %0d of 2 release writes", $realtime, started);
+    check(started == RELEASE_ROUNDS,
+          $sformatf("slot 0 started after %0d of %0d release writes", started, RELEASE_ROUNDS));
+    $display("[%0.1f ns] slot 0 started after %0d of %0d release writes", $realtime, started, RELEASE_ROUNDS);
+    stop_sequencer();
+    expect_errors(32'h0, "release_start");
   endtask
 
   // ==========================================================================

@@ -117,8 +117,9 @@ Closed: specification and interface (`doc/`), review table with the tests that c
 finding (`doc/design_review.rst`, with the reviews of the idle gating as R3, of the register
 gates as R4, of the clock trunk as R5 and of the partner padding as R6), bit-exact reference
 model and vectors, RTL, self-checking bench with every mutant survivor answered
-(`runs/10_bench_mutants.rst`) and the two interface hazards as directed runs
-(test=release_start, test=last_busy), constraints for modes func, shift and mbist, the flow
+(`runs/10_bench_mutants.rst`), directed runs for the last-busy-cycle hazard (test=last_busy)
+and for a start in the write that releases the sample reset (test=release_start), constraints
+for modes func, shift and mbist, the flow
 from RTL to a finished GDS with the clock trunk, the partner padding, the ECO, clock slew and
 hold patch stages (`make gds`), wire RC fitted to extraction (`runs/16_parasitics.rst`),
 setup and hold in every mode and corner, the core clock skew, the idle ratio, both power
