@@ -536,6 +536,82 @@ severity, the fix now in the specification and the test or run that covers it.
      - Both added to ``scripts/check_spares.tcl`` and
        ``tests/spares/make_bad.tcl``.
      - ``make spare_check_bad`` in CI (ten damaged copies, each fails)
+   * - R8-1
+     - A start accepted while the sample side is in its crossing reset, still
+       arming or without adc_clk (after a core soft reset or BIST run with
+       adc_clk stopped, or a release of ``sample_reset`` followed at once by
+       a start) sent slot 0's configuration into the reset. The sample side
+       then took it as already acknowledged, no slot started, and
+       ``seq_running`` stayed 1 with no error.
+     - Serious
+     - The sample side gives a registered armed level, synchronised on
+       clk_core by a synchroniser that the core side of the crossing reset
+       clears, and the sequencer sends only while it is 1 and ``seq_run``
+       is 1 (specification 4.3, 8.1).
+     - test=resets (starts after a core soft reset and a BIST run with
+       adc_clk stopped) and test=release_start (16 rounds); both failed on
+       the RTL before 8e8c1cc
+   * - R8-2
+     - A sample soft reset inside a context swap emptied the FIFO with the
+       boundary sample in it, so the stream hold never ended,
+       ``seq_running`` stayed 1, S writes were refused, a configuration was
+       still sent after the stop, and the next start waited for that slot.
+     - Serious
+     - The hold also ends when the synchronised armed level is 0, and no
+       configuration is sent while ``seq_run`` is 0 (specification 8.1,
+       8.2).
+     - test=resets, five rounds a seed with the reset 0 to 36 core cycles
+       into the swap; failed on the RTL before 8e8c1cc
+   * - R8-3
+     - Every corner was timed with the flow platform's cell Liberty,
+       revision 0.1.3, while the kit's own is revision 0.1.4, which gives
+       the slow corner about 0.125 ns less setup slack.
+     - Serious
+     - The kit's cell Liberty is used by synthesis, every repair, the ECO
+       stages, sign-off's three corners, the project's timing scripts and
+       the hand-off views.
+     - Run 53's sign-off (``runs/53_handshake_liberty.rst``)
+   * - R8-4
+     - After a sample soft reset inside a swap, a start and a stop that
+       comes before slot 0's first sample is popped, the latency count of
+       the lost boundary is still running. It saturates at 255, and the
+       8-bit total wraps to 0, so ``SEQ_SWAP.last`` reads 0.
+     - Minor
+     - Open: end the latency count when the hold ends by the crossing reset
+       or at a start, and saturate the total. It changes the RTL and needs
+       a new layout.
+     - None in the bench; seen only in the review's own model of the
+       crossing
+   * - R8-5
+     - Interface 4.3 said that slot 0 starts within a few samples of a write
+       that releases ``core_reset`` and sets ``seq_run``. The core soft
+       reset and the BIST hold leave the slot timer running, so slot 0
+       waits for the slot that it holds (3,883 samples in a 4,000-sample
+       slot).
+     - Minor
+     - Interface 4.3 corrected, in line with specification 8.1.
+     - Document
+   * - R8-6
+     - The crossing reset clears the sample side's pending slot, gain and
+       length asynchronously to adc_clk, while the slot timer, which a core
+       soft reset or BIST hold does not reset, can load them on the same
+       edge. A clear inside that edge's setup window can start a slot with
+       a wrong length or gain.
+     - Minor
+     - Open, and older than R8-1: clear the pending slot from a request
+       synchronised to adc_clk, or reset the slot timer with the crossing
+       reset. It needs a new layout.
+     - None
+   * - R8-7
+     - Under a sample soft reset, ``crossing_hold_n`` clears the armed
+       level's synchroniser, which ends the stream hold in the same core
+       cycle. OpenSTA does not time that clear-to-output path.
+     - Note
+     - None needed: ``seq_run`` is already 0 one edge earlier, so no
+       configuration is sent, and the other readers of the hold are masked
+       by the prefetch state, the pending swap and the FIFO valid flag that
+       the same reset clears.
+     - Reasoning
 
 
 The review of the register gates (R4) found no functional fault. It compared
@@ -575,3 +651,16 @@ digest and DEF compare, and the four sign-off configurations. Its figures
 came from queries on the databases of runs 46 and 47 and on the ECO stage's
 first runs on run 46. It ran no flow, sign-off, proof or DRC. It found the
 shift copies' next-state terms equal to the sequencer's registers.
+
+The review of the slot configuration handshake (R8) read the requirements,
+specification sections 3.2, 4, 8.1 and 8.2, interface sections 4.3 and 6, and
+the change at 8e8c1cc. It ran a model of its own in Verilator, not part of the
+repository, with the RTL of the reset structure, ``sample_if``,
+``sample_fifo``, the synchronisers and ``slot_sequencer`` at N = 6, the
+register file's refusal rules, and the acknowledge and armed synchronisers
+resolving one core cycle late at random: 60 seeds of 400 rounds, 190,064
+configurations sent, each taken once with the data sent, and slot 0 started
+after every start once adc_clk ran. The same model failed at once on the RTL
+before the change. Channels were disabled, and the loop processor and
+schedule memory were stubs. It ran neither the chip bench, nor sign-off,
+nor netlists, nor static timing.

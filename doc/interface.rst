@@ -365,10 +365,11 @@ reset bit or starts BIST therefore leaves ``seq_run`` at 0.
 A single write that clears ``sample_reset`` or ``core_reset`` and sets
 ``seq_run`` is accepted and starts the sequencer. The sequencer holds the first
 slot configuration until the sample side is out of reset and armed
-(specification 4.3), and slot 0 then starts within a few samples, as after any
-start (specification 8.1). A start after ``rst_n`` or a BIST run behaves in the
-same way, and a start that is accepted while adc_clk is stopped waits until
-adc_clk runs.
+(specification 4.3), and slot 0 then starts as after any start (specification
+8.1). A start after ``rst_n`` or a BIST run behaves in the same way, and a
+start that is accepted while adc_clk is stopped waits until adc_clk runs. The
+core soft reset and the BIST hold leave the slot timer running, so after them
+slot 0 starts only once the timer has completed the slot that it was running.
 
 ``bist_invert`` is taken when a run starts and can be changed during a run
 without effect on it. A ``bist_start`` while a run is in progress is ignored
