@@ -121,8 +121,10 @@ proc inst_state {inst} {
 
 for {set round 1} {$round <= 5 && [llength $pins_now] > 0} {incr round} {
   set rounds_run $round
+  # No parasitic estimate while the incremental route is open: with one made,
+  # insert_buffer stops on EST-0104 (run 53). The round's timing is read in
+  # a session of its own anyway.
   global_route -start_incremental
-  estimate_parasitics -placement
   set placed_before [dict create]
   foreach inst [$block getInsts] {
     dict set placed_before [$inst getName] [inst_state $inst]
@@ -150,7 +152,10 @@ for {set round 1} {$round <= 5 && [llength $pins_now] > 0} {incr round} {
     set distance [expr {(abs($pins_x - $driver_x) + abs($pins_y - $driver_y)) / $micron}]
     set far [expr {$distance > 150.0}]
     if {[dict exists $next_size $master] && !$far} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+      # Through the resizer, so the timer and its parasitics follow the swap
+      if {![replace_cell [[get_pins $driver] instance] [dict get $next_size $master]]} {
+        error "replace_cell refused $driver"
+      }
       incr resized
       puts "eco_clock: round $round, $driver $master to [dict get $next_size $master]"
       continue
