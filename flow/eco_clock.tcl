@@ -92,6 +92,23 @@ set_propagated_clock [all_clocks]
 
 remove_fillers
 
+# Spacing of the clock rules lifted for routing
+# The router draws a clock net's pin-access vias at the default rule but
+# reads them back under the net's double spacing, flags markers that
+# sign-off DRC does not see, and rips clock nets up to clear them. In run 53
+# that left a trunk net open (DRT-0206 on clock_trunk_net_2). The rules'
+# spacing is set to the layers' own while routing, as in eco_metal.tcl.
+set lifted_spacing {}
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > 0} {
+      lappend lifted_spacing $layer_rule [$layer_rule getSpacing]
+      $layer_rule setSpacing 0
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Rounds: drivers one size up, or a buf_16 between driver and pins
 # ----------------------------------------------------------------------------
@@ -230,6 +247,9 @@ close $stream
 # ----------------------------------------------------------------------------
 # Fillers, database and the figures after
 # ----------------------------------------------------------------------------
+foreach {layer_rule spacing} $lifted_spacing {
+  $layer_rule setSpacing $spacing
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

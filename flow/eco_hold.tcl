@@ -159,6 +159,23 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental
 
+# Spacing of the clock rules lifted for routing
+# The router draws a clock net's pin-access vias at the default rule but
+# reads them back under the net's double spacing, flags markers that
+# sign-off DRC does not see, and rips clock nets up to clear them. In run 53
+# that left a trunk net open in the clock slew patch (DRT-0206). The rules'
+# spacing is set to the layers' own while routing, as in eco_metal.tcl.
+set lifted_spacing {}
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > 0} {
+      lappend lifted_spacing $layer_rule [$layer_rule getSpacing]
+      $layer_rule setSpacing 0
+    }
+  }
+}
+
 set drc_report $report_dir/5_6_hold_drc.rpt
 file delete -force $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
@@ -167,6 +184,9 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
 set antenna_nets [check_antennas -report_file $report_dir/5_6_hold_antennas.log]
+foreach {layer_rule spacing} $lifted_spacing {
+  $layer_rule setSpacing $spacing
+}
 
 if {![file exists $drc_report]} { error "the router wrote no report ($drc_report)" }
 set stream [open $drc_report]
