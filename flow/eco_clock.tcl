@@ -168,7 +168,18 @@ for {set round 1} {$round <= 5 && [llength $pins_now] > 0} {incr round} {
     lassign [$driver_pin getAvgXY] found driver_x driver_y
     set distance [expr {(abs($pins_x - $driver_x) + abs($pins_y - $driver_y)) / $micron}]
     set far [expr {$distance > 150.0}]
-    if {[dict exists $next_size $master] && !$far} {
+
+    # A driver fed by a net under a clock rule is not resized, since its
+    # input net would be routed again among the trunk's wires. In run 53 that
+    # reroute left clock_trunk_net_2 open (DRT-0206). It gets a buf_16 instead.
+    set ruled_input 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+        set ruled_input 1
+      }
+    }
+    if {[dict exists $next_size $master] && !$far && !$ruled_input} {
       # Through the resizer, so the timer and its parasitics follow the swap
       if {![replace_cell [[get_pins $driver] instance] [dict get $next_size $master]]} {
         error "replace_cell refused $driver"
