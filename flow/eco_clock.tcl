@@ -95,9 +95,9 @@ remove_fillers
 # Spacing of the clock rules lifted for routing
 # The router draws a clock net's pin-access vias at the default rule but
 # reads them back under the net's double spacing, flags markers that
-# sign-off DRC does not see, and rips clock nets up to clear them. In run 53
-# that left a trunk net open (DRT-0206 on clock_trunk_net_2). The rules'
-# spacing is set to the layers' own while routing, as in eco_metal.tcl.
+# sign-off DRC does not see, and rips clock nets up to clear them (454
+# markers at the first pass in run 53, 143 with the spacing lifted). The
+# rules' spacing is set to the layers' own while routing, as in eco_metal.tcl.
 set lifted_spacing {}
 foreach rule [$block getNonDefaultRules] {
   foreach layer [[ord::get_db_tech] getLayers] {
@@ -169,17 +169,7 @@ for {set round 1} {$round <= 5 && [llength $pins_now] > 0} {incr round} {
     set distance [expr {(abs($pins_x - $driver_x) + abs($pins_y - $driver_y)) / $micron}]
     set far [expr {$distance > 150.0}]
 
-    # A driver fed by a net under a clock rule is not resized, since its
-    # input net would be routed again among the trunk's wires. In run 53 that
-    # reroute left clock_trunk_net_2 open (DRT-0206). It gets a buf_16 instead.
-    set ruled_input 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-        set ruled_input 1
-      }
-    }
-    if {[dict exists $next_size $master] && !$far && !$ruled_input} {
+    if {[dict exists $next_size $master] && !$far} {
       # Through the resizer, so the timer and its parasitics follow the swap
       if {![replace_cell [[get_pins $driver] instance] [dict get $next_size $master]]} {
         error "replace_cell refused $driver"
@@ -227,6 +217,12 @@ for {set round 1} {$round <= 5 && [llength $pins_now] > 0} {incr round} {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set round_nets [$net getName] $net }
     }
+  }
+  # The trunk is routed afresh with each round. Left in place, the router
+  # rips pieces of it up around its own markers and, in run 53, left
+  # clock_trunk_net_2 open at every try (DRT-0206), with or without resizes.
+  foreach net [$block getNets] {
+    if {[string match clock_trunk_net_* [$net getName]]} { dict set round_nets [$net getName] $net }
   }
   foreach net [dict values $round_nets] {
     set wire [$net getWire]

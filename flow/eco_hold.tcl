@@ -153,6 +153,10 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
+# The trunk is routed afresh, as in the clock slew patch (eco_clock.tcl).
+foreach net [$block getNets] {
+  if {[string match clock_trunk_net_* [$net getName]]} { dict set touched [$net getName] $net }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -162,9 +166,8 @@ global_route -end_incremental
 # Spacing of the clock rules lifted for routing
 # The router draws a clock net's pin-access vias at the default rule but
 # reads them back under the net's double spacing, flags markers that
-# sign-off DRC does not see, and rips clock nets up to clear them. In run 53
-# that left a trunk net open in the clock slew patch (DRT-0206). The rules'
-# spacing is set to the layers' own while routing, as in eco_metal.tcl.
+# sign-off DRC does not see, and rips clock nets up to clear them. The
+# rules' spacing is set to the layers' own while routing, as in eco_metal.tcl.
 set lifted_spacing {}
 foreach rule [$block getNonDefaultRules] {
   foreach layer [[ord::get_db_tech] getLayers] {
