@@ -12,16 +12,45 @@ and is signed off flat as the level `caorle_chip`.
 
 ## Status
 
-Release 1.1 is built by one `make signoff` from a clean clone at commit 8d9479d on an empty
-build folder, with an empty HOME, with no stage resumed or mended (run 46), followed on the
-same build by `make release`, `make handoff` and `make model_derate`. Run 46's own sign-off
-run ended `SIGNOFF PASS caorle_chip: 28 passed`, and every project check of `make signoff`
-passed (scan shift, four-state check, idle ratio, core clock skew at each corner, IR maps,
-insertion split, clock power split). The release bars (`make release` on the same build)
-ended `SIGNOFF PASS caorle_chip: 29 passed`, with the figures compared against the record.
-Both verdicts are `SIGNOFF PASS` and every project check passed, so the chip is **signed
-off** at release 1.1. Release 1.0 (commit e73d730, run 31) stays signed off, and it can be
-rebuilt from its commit (section Release 1.0 below).
+The current layout is run 53. It holds the mended slot configuration handshake (commit
+8e8c1cc, review R8 in `doc/design_review.rst`) and the release 1.2 design changes (spare
+cells, the per-channel dump shift copies, the ECO stage's setup margin), and it is timed in
+every stage, from synthesis to sign-off and the hand-off views, with the kit's standard-cell
+Liberty, revision 0.1.4 of 4 November 2025. Every run up to run 52 used the flow platform's
+revision 0.1.3. Run 53 started as one `make gds` from a clean clone at 8e8c1cc with an empty
+HOME. Its clock slew patch stopped three times on this machine's OpenROAD and was mended
+three times (6afbd58, 08c40ad, 20fc2b8), and the run was resumed from its own ECO database
+each time; `make signoff` at 20fc2b8 then ran the two patches, finishing and sign-off on
+that build (`runs/53_handshake_liberty.rst`). Because the run was resumed, it is not the one
+clean `make signoff` that a release needs, so run 53 is **not a release**, and
+`make release`, `make handoff`, `make model_derate`, `make extra_drc`, `make base_digest`
+and the metal-only probe have not been run on it. Release 1.1 (run 46, commit 8d9479d) is the
+last release built by one clean run. It was timed with the platform's older cell Liberty,
+and its RTL has the two handshake faults that review R8-1 and R8-2 describe.
+
+Every figure in the table below comes from run 53: its sign-off folder and the project
+checks of its `make signoff` at 20fc2b8. When this table was written, the sign-off run had
+reported 26 groups, each passed (and frozen, rebuilt and lock not applicable), and was still in `lvs`, `goals` and `record`, and the
+project checks that follow it (`make skew`, `make ir_maps`, `make ir_without_straps`,
+`make insertion`, `make clock_split`) had not run; those rows say so.
+
+| Target | Limit | Run 53 (20fc2b8; flow to the ECO stage from 8e8c1cc) | State |
+|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty, kit Liberty 0.1.4 | 117.5 MHz (8.51 ns), goal +0.10 ns | setup slack +0.139 ns in func and mbist (butterfly `t_imag_total[9]` to peak search `list[521]`); shift +25.80 ns (`slack` 60 of 60) | met |
+| Hold, 50 ps uncertainty, every corner and mode | >= 0 | +0.030 ns fast, +0.073 typical, +0.116 slow (func, mbist and shift) | met |
+| Clock pin slew, port skew | 150 ps | `clocks` 27 of 27 (the clock slew patch left no pin over 140 ps at typical) | met |
+| Slew, capacitance and fanout | kit and SDC limits | `electrical` 28 of 28 | met |
+| Idle standard-cell power against full load | <= 15% | 8.9% (4.68 of 52.61 mW, `make idle_ratio`) | met |
+| Static IR drop at 1.25 x virus power | 24 mV | `ir` 2 of 2 passed; maps not yet made | met by `ir`, maps open |
+| Core clock skew | 0.6 ns | `make skew` not yet run | open |
+| Spare cells | at least 1%, clusters at most 200 um apart | 1,498 in 107 clusters, `make spare_check` on the final database: 0 problems | met |
+| Scan shift and MBIST on the final netlist | pass | four chains of 2,253 to 2,254 flops at both spi_cs_n levels (`make scan_final`); MBIST and every bench run in gate simulation (`gatesim` 24 of 24) | met |
+| No control output unknown after reset | pass | `make xcheck_final` passes | met |
+| Testbench, coverage, mutants | bench passes; 85% of 30 and 70% of 20 mutants | `bench` 17 of 17, `coverage` 3 of 3, `mutants` 2 of 2 | met |
+| Search over all half-chip phases | <= 27,000 cycles | 25,865 (test=workload) | met |
+| DRC with seal ring and fill | no marker | `drc` 3 of 3 (the kit's extra rules left out) | met |
+| LVS | pass | not yet reported | open |
+| SIGNOFF PASS | PASS | not yet reported | open |
 
 The core clock runs on a common trunk from its pad to a hub below the core centre, at which
 every clock gate stands (specification section 12.5, `runs/26_clock_trunk.rst`). Release 1.1
@@ -47,29 +76,16 @@ verdict was `SIGNOFF FAIL` because the pending rows of run 43's open net were st
 and nothing failed under them; commit 8d9479d removed them, and run 46 is that commit's clean
 run.
 
-Release 1.2, the base that later metal-only fixes are to keep, is **not made yet**, and
-release 1.1 stands. Its design changes are in place: 1,498 spare cells in 107 tied, fixed
-clusters (specification section 12.6, checked on the final database by `make spare_check`),
-the dump shift taken from a registered copy per channel, which removes release 1.1's worst
-path (specification section 8.2, proved by `tests/formal/shift_copy.sby`), the ECO stage's
-setup repair to 0.18 ns with goals of at least +0.10 ns in the sign-off configuration, the
-metal-only ECO stage `make eco_metal` with its base-layer digest and `[frozen]` sign-off
-configuration (`doc/integration.rst` section 9), and `make extra_drc` for the kit's extra
-rules. The clean run at bb20dea (run 49) met the setup target with +0.265 ns in func and
-mbist (release 1.1: +0.065 ns) and hold with +0.032 ns, and passed 17 sign-off groups, but
-failed two: `grid`, because the spare insertion set dont_touch before it connected the
-supplies (2,568 spare supply pins on no net), and `clocks`, because three clock pins of
-the sequencer's `sums_din_clk` sub-tree kept up to 179.6 ps of slew (150 ps allowed) after
-the clock slew patch's three rounds. Both are mended (aca8d52 and 381f983); probe 51 ran
-the mended clock slew patch on run 49's ECO database and left no clock pin over the limit.
-The record is `runs/49_release12_base.rst`. Release 1.2 needs one more clean
-`make signoff` at the current commit, then `make release`, `make handoff`,
-`make model_derate`, `make extra_drc` on its GDS, its base-layer record
+Release 1.2, the base that later metal-only fixes are to keep, is **not made**. Run 49 at
+bb20dea, its first clean run, failed `grid` and `clocks` on two faults that aca8d52 and
+381f983 mend (`runs/49_release12_base.rst`), and run 53 carries its design changes but is
+resumed and not released. A release needs one clean `make signoff`, then `make release`,
+`make handoff`, `make model_derate`, `make extra_drc` on its GDS, its base-layer record
 (`make base_digest`) and the metal-only probe on its database.
 
-Every figure in the first table below comes from run 46 at commit 8d9479d (release 1.1) or
-from run 31 at commit e73d730 (release 1.0), as its column says. The release 1.2 targets
-follow in a second table, with the run and commit of each figure.
+Every figure in the table below comes from run 46 at commit 8d9479d (release 1.1) or
+from run 31 at commit e73d730 (release 1.0), as its column says, on the platform's cell
+Liberty 0.1.3.
 
 | Target | Limit | Release 1.1 (run 46, 8d9479d) | Release 1.0 (run 31, e73d730) | State |
 |---|---|---|---|---|
@@ -98,21 +114,6 @@ follow in a second table, with the run and commit of each figure.
 | Sign-off record | `runs/signoff.csv` | 19 figures written by `--record` (run 46's record) | 19 figures | met |
 | SIGNOFF PASS | PASS | `SIGNOFF PASS caorle_chip: 28 passed`; `make release`: `SIGNOFF PASS caorle_chip: 29 passed` (lock, frozen, rebuilt, levels, faults not applicable); `signoff lock` passes | 28 passed; release 29 passed | met |
 
-The release 1.2 targets are listed below with the best figure so far. Run 49 is the clean
-`make signoff` at bb20dea; probes 51 and 52 are resumed from its databases, so none of them
-is a release.
-
-| Target | Limit | Best figure so far (run, commit) | State |
-|---|---|---|---|
-| Spare cells | at least 1% of placed cells, clusters at most 200 um apart | 1,498 in 107 clusters, 1.7% of probe 51's 87,962 placed cells; in run 49 (bb20dea) 1,284 of them had supply pins on no net (`grid` failed), mended at insertion (aca8d52) and, for probe 51 only, in its database (`grid` 11 of 11); not yet on a clean run | open |
-| Setup at the slow corner, func and mbist | at least +0.10 ns | +0.2653 ns (run 49, bb20dea; sign-off `slack`) | met on run 49, not released |
-| Hold, every corner and mode | >= 0 | +0.0315 ns fast, shift (run 49, bb20dea) | met on run 49, not released |
-| Clock pin slew | 150 ps | 179.6 ps on 3 pins (run 49, bb20dea); 124.3 ps with the mended patch (probe 51, 381f983; sign-off `clocks` 27 of 27) | met on probe 51, open for a clean run |
-| Extra DRC rules on the release GDS | every deck run, markers mended or listed | not run on a release GDS; see `runs/49_release12_base.rst` section 6 for run 46's and run 49's GDS | open |
-| Metal-only change signed off with `[frozen]` | every group passes | probe 52 on probe 51 (not a release): one spare buf_2 connected, 0 cells changed, base layers equal; sign-off passed every group but `record` (compared with release 1.1's record), `frozen` 4 of 4 with 0 changes; the stage's own wiring check failed on one neighbour net moved at the spare's pins (`runs/49_release12_base.rst` section 5) | open |
-| Base-layer record of the release | digest per layer | `make base_digest` written for probe 51 (`runs/51_base_digest.txt`); none for a release yet | open |
-| Everything release 1.1 met, from one clean run | as in the table above | probe 51 passed every sign-off group but `record` (compared with release 1.1's record, since the probe wrote none): workload clock power 17.92 mW, IR 4.10 mV at 1x, DRC and LVS clean; run 49 stopped before `ir`, `power`, `drc`, `lvs`, `routing` and `goals` reported (memory); idle power and the other project checks not run on either | open |
-
 Closed: specification and interface (`doc/`), review table with the tests that cover each
 finding (`doc/design_review.rst`, with the reviews of the idle gating as R3, of the register
 gates as R4, of the clock trunk as R5 and of the partner padding as R6), bit-exact reference
@@ -129,7 +130,16 @@ maps (`runs/46_ir_*.png`), the sign-off record (`runs/signoff.csv`), the hand-of
 (`make handoff`, `doc/integration.rst` section 8) and the pad table (`doc/integration.rst`
 section 2, generated by `scripts/pad_table.tcl`).
 
-Open: no sign-off item of release 1.1, and `signoff/pending` is empty. Run 49's two failed groups (`grid`, `clocks`) are mended at aca8d52 and 381f983 and passed on probe 51, so no pending row is kept for them; a clean run at the current commit has still to confirm them. The placed-cell count (87,229 in run 46 at 8d9479d) stays
+Open: `signoff/pending` is empty. Run 53's sign-off had not ended when this was written
+(see Status), and it is a resumed run, not a release. Review R8 leaves two minor findings
+open, each needing an RTL change and a new layout: `SEQ_SWAP.last` can read 0 after a
+sample soft reset inside a swap followed at once by a start and a stop (R8-4), and the
+crossing reset clears the sample side's pending slot asynchronously to adc_clk while a core
+soft reset leaves the slot timer running (R8-6). The bench's twelve runs take about 64 s
+together, above the 40 s that the sign-off command advises for gate simulation and mutants.
+The metal-only probe patch `runs/52_eco_probe.patch` names nets and spare cells of probe 51's
+database and runs with `make eco_metal` at commit c96f139 on run 49's build; it stays outside
+the build and CI. The placed-cell count (87,229 in run 46 at 8d9479d) stays
 far above the outline's estimate of about 32,000 (`runs/06_six_channels.rst`). The kit's
 extra DRC rules are left out (`[decks] extra_rules = false`, as the command allows above
 10,000 cells): two of their decks ran for over two hours on run 19 without ending. The clock
@@ -180,7 +190,8 @@ section 14 of the specification.
 
 The project needs the installed tools of its machine: Yosys with `read_slang`, OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog, SymbiYosys with Yices, Python 3 with NumPy, the IHP
-SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), and the sign-off command `signoff`, which is the project's
+SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`; its standard-cell Liberty, revision 0.1.4 of 4 November 2025,
+times the chip in the flow, in sign-off and in the hand-off views), and the sign-off command `signoff`, which is the project's
 sign-off: only its `SIGNOFF PASS` counts as signed off. `build/` holds every output and is not
 part of the checkout.
 
@@ -199,8 +210,9 @@ simulation (`make scan`), the spare check on the placed database with its damage
 (`make spare_check_placed`, `make spare_check_bad`); `make unit` also runs the proof of the
 dump shift copies (`tests/formal/run_formal.sh`, with SymbiYosys) and the base-layer digest
 test (`make digest_test`). `.ci/run` calls it, and it passed from a clean clone with an empty
-HOME in 19 minutes (1,156 s) at commit aca8d52 (9 passed, 0 failed), beside two sign-off
-runs on the same 15 cores; alone it took 14 minutes (817 s) at commit 3750cdf.
+HOME in 37 minutes (2,224 s) at commit 6afbd58 (9 passed, 0 failed), beside run 53's flow on
+the same 15 cores; alone it took 14 minutes (817 s) at commit 3750cdf, before the bench's
+runs grew from about 50 s to about 64 s.
 
 `make signoff` rebuilds the chip to its finished GDS (`make gds`: flow with the clock trunk;
 the ECO stage, the clock slew patch and the hold patch on the routed database, each on
