@@ -104,14 +104,15 @@ Hold patch, endpoints below 0.03 ns, before and after  4, 0
 =====================================================  ==========
 
 Sign-off's timing on the routed chip, with extracted parasitics, 5% derates
-and propagated clocks, read from ``timing/MODE/CORNER/sta.tsv``:
+and propagated clocks (sign-off figures ``setup_slack_MODE_CORNER_ns`` and
+``hold_slack_MODE_CORNER_ns``):
 
 =======================  ===============  ===============  ===============
 Mode                     Slow             Typical          Fast
 =======================  ===============  ===============  ===============
 func, setup (ns)         +0.139           +3.342           +5.085
 mbist, setup (ns)        +0.139           +3.342           +5.085
-shift, setup (ns)        +25.797          +27.013          +27.671
+shift, setup (ns)        +18.031          +22.201          +24.377
 func, hold (ns)          +0.116           +0.073           +0.030
 shift, hold (ns)         +0.116           +0.073           +0.030
 =======================  ===============  ===============  ===============
@@ -122,12 +123,13 @@ peak search's ``list[521]``. Run 49, on the platform's Liberty 0.1.3, read
 revision costs about 0.13 ns at the slow corner, in line with the
 0.125 ns that a comparison on run 46 had given. The goal of +0.10 ns holds.
 
-When this record was written, the sign-off run had passed 26 groups
-(design, size, structure, bench, placement, crossings, equiv, antenna,
-coverage, parasitics, electrical, slack, corners, grid, clocks, exceptions,
-constrained, sdc, gatesim, macros, routing, power, mutants, rtl, ir, drc;
-frozen, rebuilt and lock not applicable) and was still in ``lvs``, ``goals``
-and ``record``. Beside it, ``make scan_final``, ``make xcheck_final``,
+The sign-off run ended::
+
+    SIGNOFF PASS caorle_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+with clock slew 138.8 ps, clock power 19.26 mW of 64.37 mW, static drop
+4.15 mV (0.35%), utilisation 52.1% and 89,940 placed cells, and wrote
+``runs/signoff.csv``. Beside it, ``make scan_final``, ``make xcheck_final``,
 ``make idle_ratio`` (8.9%, 4.68 of 52.61 mW) and ``make spare_check``
 (0 problems) passed.
 

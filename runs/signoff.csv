@@ -5,16 +5,16 @@ caorle_chip,bench_search_cycles,25865
 caorle_chip,bench_swap_latency_cycles,36
 caorle_chip,bench_workload_end_ns,1.44009e+07
 caorle_chip,bench_workload_start_ns,1.40605e+07
-caorle_chip,cell_area_um2,1.30383e+06
+caorle_chip,cell_area_um2,1.34818e+06
 caorle_chip,core_area_um2,4.78323e+06
 caorle_chip,die_area_um2,8.20822e+06
-caorle_chip,excepted_endpoints,8574
+caorle_chip,excepted_endpoints,8656
 caorle_chip,exceptions,15
-caorle_chip,hold_slack_ns,0.030677
+caorle_chip,hold_slack_ns,0.030098
 caorle_chip,max_delays_ns,73.02
 caorle_chip,period_ns,8.51
-caorle_chip,power_mw,63.4152
-caorle_chip,setup_slack_ns,0.064682
-caorle_chip,synth_cells,136111
-caorle_chip,timed_endpoints,67855
-caorle_chip,wire_length_um,5.1262e+06
+caorle_chip,power_mw,64.3687
+caorle_chip,setup_slack_ns,0.138703
+caorle_chip,synth_cells,138470
+caorle_chip,timed_endpoints,67938
+caorle_chip,wire_length_um,5.13786e+06
