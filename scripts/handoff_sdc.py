@@ -36,8 +36,21 @@ parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 root = Path(args.root)
-config = tomllib.loads((root / args.config).read_text())
-modes = config.get("mode", [])
+
+
+# The configuration with its included files, whose modes add up
+def read_config(name):
+    config = tomllib.loads((root / name).read_text())
+    includes = config.get("include", [])
+    if isinstance(includes, str):
+        includes = [includes]
+    modes = []
+    for included in includes:
+        modes += read_config(included)
+    return modes + config.get("mode", [])
+
+
+modes = read_config(args.config)
 if not modes:
     sys.exit(f"handoff_sdc: {args.config} defines no mode")
 
