@@ -131,13 +131,23 @@ with clock slew 138.8 ps, clock power 19.26 mW of 64.37 mW, static drop
 4.15 mV (0.35%), utilisation 52.1% and 89,940 placed cells, and wrote
 ``runs/signoff.csv``. Beside it, ``make scan_final``, ``make xcheck_final``,
 ``make idle_ratio`` (8.9%, 4.68 of 52.61 mW) and ``make spare_check``
-(0 problems) passed.
+(0 problems) passed. After it, ``make skew`` passed with 0.506 ns at the
+slow corner (0.359 typical, 0.301 fast), and ``make ir_maps`` with VDD 5.18 mV
+and VSS 4.14 mV at 1.25 times the workload power (``53_ir_vdd.png``,
+``53_ir_vss.png``, and on the 0.5 mV scale ``53_ir_vdd_fine.png``,
+``53_ir_vss_fine.png``).
+``make handoff`` (with the hand-off SDC script mended to read the modes from
+the configuration's included file, 625b510) wrote and read back 13
+views with 0 failures in 361 s, and ``make model_derate`` ran on them.
+When this record was written, ``make ir_without_straps``, ``make insertion``
+and ``make clock_split``, the last steps of ``make signoff``, had not ended,
+so the target's own verdict is not recorded here.
 
 4  Not run
 ==========
 
-``make release``, ``make handoff``, ``make model_derate``, ``make extra_drc``,
-``make base_digest`` and the metal-only probe were not run on run 53, and run
+``make release``, ``make extra_drc``, ``make base_digest`` and the metal-only
+probe were not run on run 53, and run
 53 is not one clean ``make signoff``. Review R8-4 (``SEQ_SWAP.last`` after a
 reset inside a swap) and R8-6 (the pending slot's asynchronous clear) stay
 open; each needs an RTL change and a new layout.

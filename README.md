@@ -22,18 +22,20 @@ HOME. Its clock slew patch stopped three times on this machine's OpenROAD and wa
 three times (6afbd58, 08c40ad, 20fc2b8), and the run was resumed from its own ECO database
 each time; `make signoff` at 20fc2b8 then ran the two patches, finishing and sign-off on
 that build (`runs/53_handshake_liberty.rst`). Because the run was resumed, it is not the one
-clean `make signoff` that a release needs, so run 53 is **not a release**, and
-`make release`, `make handoff`, `make model_derate`, `make extra_drc`, `make base_digest`
-and the metal-only probe have not been run on it. Release 1.1 (run 46, commit 8d9479d) is the
+clean `make signoff` that a release needs, so run 53 is **not a release**. `make handoff`
+wrote and read back its 13 views with 0 failures, and `make model_derate` ran on them
+(`doc/integration.rst` section 8); `make release`, `make extra_drc`, `make base_digest` and
+the metal-only probe have not been run on it. Release 1.1 (run 46, commit 8d9479d) is the
 last release built by one clean run. It was timed with the platform's older cell Liberty,
 and its RTL has the two handshake faults that review R8-1 and R8-2 describe.
 
 Every figure in the table below comes from run 53: its sign-off folder and the project
 checks of its `make signoff` at 20fc2b8. The sign-off run ended `SIGNOFF PASS caorle_chip:
 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` and wrote the
-record `runs/signoff.csv` with `--record`. When this table was written, the project checks
-that follow it (`make skew`, `make ir_maps`, `make ir_without_straps`, `make insertion`,
-`make clock_split`) had not ended; those rows say so.
+record `runs/signoff.csv` with `--record`. Of the project checks, scan shift, the four-state
+check, the idle ratio, the spare check, the skew and the IR maps passed; `make
+ir_without_straps`, `make insertion` and `make clock_split`, the last steps of `make
+signoff`, had not ended when this was written.
 
 | Target | Limit | Run 53 (20fc2b8; flow to the ECO stage from 8e8c1cc) | State |
 |---|---|---|---|
@@ -43,8 +45,8 @@ that follow it (`make skew`, `make ir_maps`, `make ir_without_straps`, `make ins
 | Workload clock power (release 1.1 target) | 23.0 mW | 19.26 mW (sign-off `clock_power_mw`), 64.37 mW in all | met |
 | Slew, capacitance and fanout | kit and SDC limits | `electrical` 28 of 28 | met |
 | Idle standard-cell power against full load | <= 15% | 8.9% (4.68 of 52.61 mW, `make idle_ratio`) | met |
-| Static IR drop at 1.25 x virus power | 24 mV | sign-off `ir` 4.15 mV (0.35% against 1.6%), 2 of 2; maps (`make ir_maps`) not yet made | met by `ir`, maps open |
-| Core clock skew | 0.6 ns | `make skew` not yet run | open |
+| Static IR drop at 1.25 x virus power | 24 mV | VDD 5.18 mV, VSS 4.14 mV (`make ir_maps`, `runs/53_ir_vdd.png`, `runs/53_ir_vss.png`, on the 0.5 mV scale `runs/53_ir_vdd_fine.png`, `runs/53_ir_vss_fine.png`); sign-off `ir` 0.35% against 1.6% | met |
+| Core clock skew | 0.6 ns | 0.506 ns slow (`make skew`); typical 0.359, fast 0.301 | met |
 | Spare cells | at least 1%, clusters at most 200 um apart | 1,498 in 107 clusters, `make spare_check` on the final database: 0 problems | met |
 | Scan shift and MBIST on the final netlist | pass | four chains of 2,253 to 2,254 flops at both spi_cs_n levels (`make scan_final`); MBIST and every bench run in gate simulation (`gatesim` 24 of 24) | met |
 | No control output unknown after reset | pass | `make xcheck_final` passes | met |
