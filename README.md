@@ -8,7 +8,7 @@ code and carrier loops in a shared loop processor, and streams pseudorange measu
 host over SPI. The core runs at 117.5 MHz. The chip holds ten SRAM macros inside a 52-pad ring
 and is signed off flat as the level `caorle_chip`.
 
-![Routed chip, run 46 (release 1.1), drawn from its GDS by make layout_picture: SRAMs, standard-cell rows with their routing, the top-metal grid and the pad ring](runs/layout_run46.png)
+![Routed chip, run 53, drawn from its GDS by make layout_picture: SRAMs, standard-cell rows with their routing, the top-metal grid and the pad ring](runs/layout_run53.png)
 
 ## Status
 
