@@ -139,9 +139,10 @@ and VSS 4.14 mV at 1.25 times the workload power (``53_ir_vdd.png``,
 ``make handoff`` (with the hand-off SDC script mended to read the modes from
 the configuration's included file, 625b510) wrote and read back 13
 views with 0 failures in 361 s, and ``make model_derate`` ran on them.
-When this record was written, ``make ir_without_straps``, ``make insertion``
-and ``make clock_split``, the last steps of ``make signoff``, had not ended,
-so the target's own verdict is not recorded here.
+``make ir_without_straps`` (VDD 6.75 mV, VSS 6.33 mV without the column
+straps), ``make insertion`` (insertion 2.697 to 3.241 ns at the slow corner)
+and ``make clock_split`` followed, and ``make signoff`` ended with exit
+status 0: every project check passed.
 
 4  Not run
 ==========

@@ -530,7 +530,7 @@ most 0. The records of runs 14 to 25 are kept as written. Runs 26 to 29 and
      - ``49_release12_base.rst``
    * - 53
      - mended slot configuration handshake (8e8c1cc), kit cell Liberty 0.1.4 at every stage; ``make gds`` from a clean clone at 8e8c1cc, resumed from its ECO database at 20fc2b8 after three clock slew patch stops (EST-0104, DRT-0206 twice)
-     - sign-off at 20fc2b8: ``SIGNOFF PASS`` (28 passed); idle 8.9%, scan, four-state and spare checks pass; clock slew 138.8 ps, clock power 19.26 mW, IR 4.15 mV; not a release (resumed)
+     - sign-off at 20fc2b8: ``SIGNOFF PASS`` (28 passed), every project check of ``make signoff`` passed; idle 8.9%; clock slew 138.8 ps, clock power 19.26 mW, IR 4.15 mV; not a release (resumed)
      - +0.139
      - 0.0
      - met in every mode (+0.030 fast)
