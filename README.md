@@ -219,8 +219,8 @@ simulation (`make scan`), the spare check on the placed database with its damage
 (`make spare_check_placed`, `make spare_check_bad`); `make unit` also runs the proof of the
 dump shift copies (`tests/formal/run_formal.sh`, with SymbiYosys) and the base-layer digest
 test (`make digest_test`). `.ci/run` calls it, and it passed from a clean clone with an empty
-HOME in 37 minutes (2,224 s) at commit 6afbd58 (9 passed, 0 failed), beside run 53's flow on
-the same 15 cores; alone it took 14 minutes (817 s) at commit 3750cdf, before the bench's
+HOME in 32 minutes (1,945 s) at commit 6147eaa (9 passed, 0 failed), beside the last steps
+of run 53's `make signoff`, and in 37 minutes (2,224 s) at 6afbd58 beside run 53's flow; alone it took 14 minutes (817 s) at commit 3750cdf, before the bench's
 runs grew from about 50 s to about 64 s.
 
 `make signoff` rebuilds the chip to its finished GDS (`make gds`: flow with the clock trunk;
