@@ -323,6 +323,14 @@ module slot_sequencer #(
           end
         end
       end
+
+      // The boundary sample is the measurement's tagged sample, and it stays
+      // in the FIFO while the hold lasts. A crossing reset in the hold empties
+      // the FIFO with it, so that measurement ends without a result and
+      // SEQ_SWAP keeps the last measured latency.
+      if (hold_stream && !fifo_pop && !cfg_armed_sync) begin
+        measuring <= 1'b0;
+      end
     end
   end
 
