@@ -726,6 +726,126 @@
   // ==========================================================================
   // test=swap : swap latency and gain timing at every boundary
   // ==========================================================================
+  // Write whose data frame ends with its 64th rising edge delay_ns after the
+  // adc_clk edge that raises time_mark. The watch starts once the write is held
+  // at that edge, and looks at time_mark 1 ns after each adc_clk rise.
+  task automatic write_at_time_mark(input logic [9:0] address, input logic [31:0] data, input real delay_ns,
+                                    input int limit_samples, input string what);
+    realtime held;
+    realtime edge_time;
+    int      edges;
+
+    spi_lock.get();
+    spi_tx           = '{command_word(1'b1, 1'b0, address), data};
+    spi_hold_edge    = 64;
+    spi_hold_release = 1'b0;
+    held             = $realtime + spi_edge_offset(64);
+    fork
+      spi_transaction();
+      begin
+        wait_until_time(held);
+        edges = 0;
+        do begin
+          @(posedge adc_clk);
+          edge_time = $realtime;
+          #(1.0);
+          edges++;
+        end while (time_mark !== 1'b1 && edges < limit_samples);
+        check(time_mark === 1'b1,
+              $sformatf("no time_mark within %0d samples of the held edge of %s", limit_samples, what));
+        wait_until_time(edge_time + delay_ns);
+        spi_hold_release = 1'b1;
+      end
+    join
+    spi_lock.put();
+  endtask
+
+  // Run after the swap test, with its schedule running. The sample soft reset
+  // write ends its frame 23 ns after the adc_clk edge that follows the next
+  // slot's first sample, so the reset empties the FIFO while the sequencer
+  // holds that sample for the swap, and the swap has no latency. Slot 0's
+  // chips are raised to 700 and above while the reset is held, so its code
+  // steps after the start last several microseconds. That leaves time for the
+  // first 63 edges of a stop whose last edge is held until 7 ns after time_mark
+  // rises for slot 0. The stop thus reaches the sequencer after slot 0's
+  // configuration was sent and before its first sample is popped, and that
+  // sample passes without a swap. SEQ_SWAP must keep the last measured
+  // latency, with the maximum cleared by the start.
+  localparam int LOST_SWAP_SAMPLES = 128;
+
+  task automatic swap_lost_in_reset();
+    logic [31:0] measured;
+    logic [9:0]  address;
+    logic [31:0] word;
+    longint      boundary;
+    longint      start_index;
+    longint      limit;
+    realtime     moment;
+    int          reset_slot;
+    string       what;
+
+    // Last measured latency, read inside a slot
+    while (predict_on && predict_next < sample_index + 80) begin
+      @(boundary_event);
+      wait_samples(24);
+    end
+    reg_read(ADDR_SEQ_SWAP, measured);
+    check(measured[7:0] > 0 && measured[7:0] <= measured[15:8],
+          $sformatf("SEQ_SWAP last %0d against max %0d before a swap lost in a sample reset", measured[7:0],
+                    measured[15:8]));
+    check(predict_on && predict_next > sample_index + 40, "no room for a sample reset before the next swap");
+
+    // Reset in the next swap
+    reset_slot = (predict_slot + 1) % 8;
+    boundary   = predict_next;
+    what       = $sformatf("a sample reset in the swap into slot %0d", reset_slot);
+    moment     = sample_time + real'(boundary + 1 - sample_index) * SAMPLE_PERIOD_NS + 23.0;
+    fork
+      timed_write(ADDR_CTRL, CTRL_SAMPLE_RESET, moment);
+      begin
+        wait (sample_index > boundary);
+        expect_sample_reset();
+      end
+    join
+    poll_status(ST_SEQ_RUNNING, 1'b0, 200.0, what);
+    expect_register(ADDR_STATUS, 32'hE040, {16'd0, 3'(reset_slot), 13'd0}, {"STATUS after ", what});
+    expect_register(ADDR_SEQ_SWAP, 32'hFFFF_FFFF, measured, {"SEQ_SWAP after ", what});
+
+    // Slot 0's chips from 700 to 1,000
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      address = {WINDOW_SCHEDULE, 8'(2 + 3 * channel + 1)};
+      word    = {10'($urandom_range(1000, 700)), 22'($urandom)};
+      reg_write(address, word);
+      schedule_image[address[7:0]] = word;
+      chain_phase[0][channel]      = word;
+    end
+    expect_errors(32'h0, {"S writes after ", what});
+
+    // Release, start, and a stop held until slot 0's time_mark
+    reg_write(ADDR_CTRL, 32'h0);
+    start_index = sample_index;
+    start_sequencer();
+    gain_free = 1'b0;
+    what      = "a stop held until slot 0's time_mark";
+    write_at_time_mark(ADDR_CTRL, 32'h0, 7.0, LOST_SWAP_SAMPLES, what);
+    expect_sequencer_stop();
+    check(predict_on && slot_start[0] <= start_index + LOST_SWAP_SAMPLES,
+          $sformatf("slot 0 not started within %0d samples of the start before %s", LOST_SWAP_SAMPLES, what));
+    poll_status(ST_SEQ_RUNNING, 1'b0, 200.0, what);
+    expect_register(ADDR_STATUS, 32'hE040, {16'd0, 3'(reset_slot), 13'd0}, {"STATUS after ", what});
+    expect_register(ADDR_CTRL, 32'h1F, 32'h0, {"CTRL after ", what});
+
+    // Slot 0 runs to its end with the sequencer stopped
+    limit = slot_start[0] + 2 * slot_length[0];
+    while (predict_on && sample_index < limit)
+      @(negedge adc_clk);
+    check(!predict_on, {"slot timer never went idle after ", what});
+    expect_register(ADDR_SEQ_SWAP, 32'hFFFF_FFFF, {16'd0, 8'd0, measured[7:0]},
+                    "SEQ_SWAP after slot 0 ran stopped, last kept from before the lost swap, max cleared by the start");
+    drain_measurements();
+    expect_errors(32'h0, {"slot 0 after ", what});
+  endtask
+
   task automatic test_swap();
     int          lengths [8] = '{320, 384, 448, 640, 320, 384, 512, 336};
     logic [9:0]  masks   [8];
@@ -764,6 +884,7 @@
     $display("FIGURE swap_latency_cycles %0d", worst + 19);
     reconcile_entries("swap");
     expect_errors(32'h0, "swap");
+    swap_lost_in_reset();
   endtask
 
   // ==========================================================================
