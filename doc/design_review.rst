@@ -577,11 +577,15 @@ severity, the fix now in the specification and the test or run that covers it.
        the lost boundary is still running. It saturates at 255, and the
        8-bit total wraps to 0, so ``SEQ_SWAP.last`` reads 0.
      - Minor
-     - Open: end the latency count when the hold ends by the crossing reset
-       or at a start, and saturate the total. It changes the RTL and needs
-       a new layout.
-     - None in the bench; seen only in the review's own model of the
-       crossing
+     - The measurement ends without a result in the cycles where the
+       crossing reset ends the hold with the boundary sample not popped, so
+       ``SEQ_SWAP`` keeps the last measured latency. The boundary sample can
+       be lost only in the FIFO, so no other path leaves the count running.
+       The 8-bit total still wraps a count saturated at 255 to 0, which the
+       RTL assertion on the total cannot see.
+     - test=swap ends with a reset in the swap into slot 4, a start and a
+       stop held until slot 0's ``time_mark``, and reads ``SEQ_SWAP`` after
+       slot 0; it failed on the RTL before fad0f34 (0x0 against 0x11)
    * - R8-5
      - Interface 4.3 said that slot 0 starts within a few samples of a write
        that releases ``core_reset`` and sets ``seq_run``. The core soft
