@@ -538,3 +538,13 @@ most 0. The records of runs 14 to 25 are kept as written. Runs 26 to 29 and
      - 0 markers
      - 52.1%
      - ``53_handshake_liberty.rst``
+   * - 54
+     - swap latency measurement ends without a result when a sample soft reset discards the boundary sample (fad0f34); ``make gds`` from a clean clone at fad0f34 and ``make signoff`` on the same build at 105a6e8, nothing resumed
+     - sign-off at 105a6e8: ``SIGNOFF PASS`` (28 passed), every project check of ``make signoff`` passed; idle 9.1%; clock slew 126.3 ps, clock power 21.04 mW, IR 4.21 mV; release steps not run
+     - +0.195
+     - 0.0
+     - met in every mode (+0.031 fast)
+     - 0
+     - 0 markers
+     - 52.1%
+     - ``54_swap_latency.rst``

@@ -8,45 +8,44 @@ code and carrier loops in a shared loop processor, and streams pseudorange measu
 host over SPI. The core runs at 117.5 MHz. The chip holds ten SRAM macros inside a 52-pad ring
 and is signed off flat as the level `caorle_chip`.
 
-![Routed chip, run 53, drawn from its GDS by make layout_picture: SRAMs, standard-cell rows with their routing, the top-metal grid and the pad ring](runs/layout_run53.png)
+![Routed chip, run 54, drawn from its GDS by make layout_picture: SRAMs, standard-cell rows with their routing, the top-metal grid and the pad ring](runs/layout_run54.png)
 
 ## Status
 
-The current layout is run 53. It holds the mended slot configuration handshake (commit
-8e8c1cc, review R8 in `doc/design_review.rst`) and the release 1.2 design changes (spare
-cells, the per-channel dump shift copies, the ECO stage's setup margin), and it is timed in
-every stage, from synthesis to sign-off and the hand-off views, with the kit's standard-cell
-Liberty, revision 0.1.4 of 4 November 2025. Every run up to run 52 used the flow platform's
-revision 0.1.3. Run 53 started as one `make gds` from a clean clone at 8e8c1cc with an empty
-HOME. Its clock slew patch stopped three times on this machine's OpenROAD and was mended
-three times (6afbd58, 08c40ad, 20fc2b8), and the run was resumed from its own ECO database
-each time; `make signoff` at 20fc2b8 then ran the two patches, finishing and sign-off on
-that build (`runs/53_handshake_liberty.rst`). Because the run was resumed, it is not the one
-clean `make signoff` that a release needs, so run 53 is **not a release**. `make handoff`
-wrote and read back its 13 views with 0 failures, and `make model_derate` ran on them
-(`doc/integration.rst` section 8); `make release`, `make extra_drc`, `make base_digest` and
-the metal-only probe have not been run on it. Release 1.1 (run 46, commit 8d9479d) is the
-last release built by one clean run. It was timed with the platform's older cell Liberty,
-and its RTL has the two handshake faults that review R8-1 and R8-2 describe.
+The current layout is run 54. It holds the swap latency measurement that ends without a
+result when a sample soft reset discards the boundary sample (commit fad0f34, review R8-4
+in `doc/design_review.rst`), the mended slot configuration handshake (8e8c1cc, R8-1 and
+R8-2) and the release 1.2 design changes (spare cells, the per-channel dump shift copies,
+the ECO stage's setup margin), and it is timed in every stage, from synthesis to sign-off,
+with the kit's standard-cell Liberty, revision 0.1.4 of 4 November 2025. Every run up to
+run 52 used the flow platform's revision 0.1.3. Run 54 ran as one `make gds` from a clean
+clone at fad0f34 with an empty HOME, and `make signoff` on the same build at 105a6e8, whose
+changes after fad0f34 are the bench and the review table only. No stage stopped and nothing
+was resumed (`runs/54_swap_latency.rst`). `make handoff` wrote and read back its 13 views
+with 0 failures, and `make model_derate` ran on them (`doc/integration.rst` section 8).
+Release 1.2 is not made on it: `make release`,
+`make extra_drc`, `make base_digest` and the metal-only probe have not been run on run 54.
+Release 1.1 (run 46, commit 8d9479d) is the last release. It was timed with the platform's
+older cell Liberty, and its RTL has the faults that review R8-1, R8-2 and R8-4 describe.
 
-Every figure in the table below comes from run 53: its sign-off folder and the project
-checks of its `make signoff` at 20fc2b8. The sign-off run ended `SIGNOFF PASS caorle_chip:
+Every figure in the table below comes from run 54: its sign-off folder and the project
+checks of its `make signoff` at 105a6e8. The sign-off run ended `SIGNOFF PASS caorle_chip:
 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` and wrote the
 record `runs/signoff.csv` with `--record`. Every project check of `make signoff` passed (scan shift,
 four-state check, idle ratio, spare check, skew, IR maps, IR maps without the column straps
-at VDD 6.75 mV and VSS 6.33 mV, insertion split, clock power split), and the target ended
-with exit status 0 at 04:27 UTC.
+at VDD 6.85 mV and VSS 5.54 mV, insertion split, clock power split), and the target ended
+with exit status 0 at 10:35 UTC.
 
-| Target | Limit | Run 53 (20fc2b8; flow to the ECO stage from 8e8c1cc) | State |
+| Target | Limit | Run 54 (flow at fad0f34, sign-off at 105a6e8) | State |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty, kit Liberty 0.1.4 | 117.5 MHz (8.51 ns), goal +0.10 ns | setup slack +0.139 ns in func and mbist (butterfly `t_imag_total[9]` to peak search `list[521]`); shift +18.03 ns (`slack` 60 of 60) | met |
-| Hold, 50 ps uncertainty, every corner and mode | >= 0 | +0.030 ns fast, +0.073 typical, +0.116 slow (func, mbist and shift) | met |
-| Clock pin slew, port skew | 150 ps | 138.8 ps (sign-off `clock_slew_ps`), `clocks` 27 of 27 | met |
-| Workload clock power (release 1.1 target) | 23.0 mW | 19.26 mW (sign-off `clock_power_mw`), 64.37 mW in all | met |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty, kit Liberty 0.1.4 | 117.5 MHz (8.51 ns), goal +0.10 ns | setup slack +0.195 ns in func and mbist (channel 1 `mixed_q[4]` to the loop processor's `operand_a[1]`); shift +18.30 ns (`slack` 60 of 60) | met |
+| Hold, 50 ps uncertainty, every corner and mode | >= 0 | +0.031 ns fast, +0.085 typical, +0.126 slow (func, mbist and shift) | met |
+| Clock pin slew, port skew | 150 ps | 126.3 ps (sign-off `clock_slew_ps`), `clocks` 27 of 27 | met |
+| Workload clock power (release 1.1 target) | 23.0 mW | 21.04 mW (sign-off `clock_power_mw`), 65.79 mW in all | met |
 | Slew, capacitance and fanout | kit and SDC limits | `electrical` 28 of 28 | met |
-| Idle standard-cell power against full load | <= 15% | 8.9% (4.68 of 52.61 mW, `make idle_ratio`) | met |
-| Static IR drop at 1.25 x virus power | 24 mV | VDD 5.18 mV, VSS 4.14 mV (`make ir_maps`, `runs/53_ir_vdd.png`, `runs/53_ir_vss.png`, on the 0.5 mV scale `runs/53_ir_vdd_fine.png`, `runs/53_ir_vss_fine.png`); sign-off `ir` 0.35% against 1.6% | met |
-| Core clock skew | 0.6 ns | 0.506 ns slow (`make skew`); typical 0.359, fast 0.301 | met |
+| Idle standard-cell power against full load | <= 15% | 9.1% (4.89 of 54.03 mW, `make idle_ratio`) | met |
+| Static IR drop at 1.25 x virus power | 24 mV | VDD 5.26 mV, VSS 4.23 mV (`make ir_maps`, `runs/54_ir_vdd.png`, `runs/54_ir_vss.png`, on the 0.5 mV scale `runs/54_ir_vdd_fine.png`, `runs/54_ir_vss_fine.png`); sign-off `ir` 0.35% against 1.6% | met |
+| Core clock skew | 0.6 ns | 0.516 ns slow (`make skew`); typical 0.317, fast 0.235 | met |
 | Spare cells | at least 1%, clusters at most 200 um apart | 1,498 in 107 clusters, `make spare_check` on the final database: 0 problems | met |
 | Scan shift and MBIST on the final netlist | pass | four chains of 2,253 to 2,254 flops at both spi_cs_n levels (`make scan_final`); MBIST and every bench run in gate simulation (`gatesim` 24 of 24) | met |
 | No control output unknown after reset | pass | `make xcheck_final` passes | met |
@@ -55,8 +54,8 @@ with exit status 0 at 04:27 UTC.
 | DRC with seal ring and fill | no marker | `drc` 3 of 3 (the kit's extra rules left out) | met |
 | LVS | pass | `lvs` 27 of 27 | met |
 | Signals on Metal1 to Metal5 | no wire on TopMetal1 or TopMetal2 | 0 um on each; `goals` 6 of 6 | met |
-| Core utilisation, placed cells | 53% at the floorplan | 52.1% final; 89,940 placed cells | met |
-| SIGNOFF PASS | PASS | `SIGNOFF PASS caorle_chip: 28 passed` (run 53 is resumed, so not a release) | met |
+| Core utilisation, placed cells | 53% at the floorplan | 52.1% final; 90,402 placed cells | met |
+| SIGNOFF PASS | PASS | `SIGNOFF PASS caorle_chip: 28 passed` (not a release: `make release` not run) | met |
 
 The core clock runs on a common trunk from its pad to a hub below the core centre, at which
 every clock gate stands (specification section 12.5, `runs/26_clock_trunk.rst`). Release 1.1
@@ -84,10 +83,10 @@ run.
 
 Release 1.2, the base that later metal-only fixes are to keep, is **not made**. Run 49 at
 bb20dea, its first clean run, failed `grid` and `clocks` on two faults that aca8d52 and
-381f983 mend (`runs/49_release12_base.rst`), and run 53 carries its design changes but is
-resumed and not released. A release needs one clean `make signoff`, then `make release`,
-`make handoff`, `make model_derate`, `make extra_drc` on its GDS, its base-layer record
-(`make base_digest`) and the metal-only probe on its database.
+381f983 mend (`runs/49_release12_base.rst`). Run 54 carries its design changes and passed
+`make signoff` on one clean build. A release then needs `make release`, `make extra_drc`
+on its GDS, its base-layer record (`make base_digest`) and the metal-only probe on its
+database, none of which has run on run 54.
 
 Every figure in the table below comes from run 46 at commit 8d9479d (release 1.1) or
 from run 31 at commit e73d730 (release 1.0), as its column says, on the platform's cell
@@ -128,24 +127,26 @@ model and vectors, RTL, self-checking bench with every mutant survivor answered
 (`runs/10_bench_mutants.rst`), directed runs for the last-busy-cycle hazard (test=last_busy)
 and for a start in the write that releases the sample reset (test=release_start), starts
 after each crossing reset with adc_clk stopped and a sample reset inside a swap
-(test=resets), timing on the kit's cell Liberty 0.1.4, constraints
+(test=resets), a sample reset that discards a swap's boundary sample followed by a start
+and a stop held until slot 0's time mark (test=swap), timing on the kit's cell Liberty 0.1.4, constraints
 for modes func, shift and mbist, the flow
 from RTL to a finished GDS with the clock trunk, the partner padding, the ECO, clock slew and
 hold patch stages (`make gds`), wire RC fitted to extraction (`runs/16_parasitics.rst`),
 setup and hold in every mode and corner, the core clock skew, the idle ratio, both power
 targets of release 1.1, crossings, DRC with seal ring and fill, LVS, equivalence, gate-level
 simulation, electrical limits, clock slew and port skew, the power grid and IR drop with its
-maps (`runs/53_ir_*.png`, run 53), the sign-off record (`runs/signoff.csv`, run 53), the hand-off views
+maps (`runs/54_ir_*.png`, run 54), the sign-off record (`runs/signoff.csv`, run 54), the hand-off views
 (`make handoff`, `doc/integration.rst` section 8) and the pad table (`doc/integration.rst`
 section 2, generated by `scripts/pad_table.tcl`).
 
-Open: `signoff/pending` is empty. Run 53's sign-off passed, but it is a resumed run, not a
-release. Review R8 leaves two minor findings
-open, each needing an RTL change and a new layout: `SEQ_SWAP.last` can read 0 after a
-sample soft reset inside a swap followed at once by a start and a stop (R8-4), and the
+Open: `signoff/pending` is empty. Run 54's sign-off passed, but release 1.2 is not made on
+it. Review R8 leaves one minor finding open, which needs an RTL change and a new layout: the
 crossing reset clears the sample side's pending slot asynchronously to adc_clk while a core
-soft reset leaves the slot timer running (R8-6). The bench's twelve runs take about 64 s
-together, above the 40 s that the sign-off command advises for gate simulation and mutants.
+soft reset leaves the slot timer running (R8-6). The swap latency's 8-bit total still wraps
+a count saturated at 255 to 0, which the RTL assertion on the total cannot see; since
+fad0f34 no known path leaves the count running (R8-4). The bench's twelve runs take about
+66 s together, above the 40 s that the sign-off command advises for gate simulation and
+mutants.
 The metal-only probe patch `runs/52_eco_probe.patch` names nets and spare cells of probe 51's
 database and runs with `make eco_metal` at commit c96f139 on run 49's build; it stays outside
 the build and CI. The placed-cell count (87,229 in run 46 at 8d9479d) stays
@@ -168,8 +169,8 @@ buffers to 1,440 sum multiplexers, which the per-channel shift copies remove (ru
 +0.265 ns, `runs/49_release12_base.rst` section 1).
 
 Open for release 1.2 (review R7 in `doc/design_review.rst`): release 1.2 itself, for which
-a clean `make signoff` at the current commit has not run (run 49 at bb20dea failed `grid`
-and `clocks`, both mended since; run 53 passed sign-off but was resumed, see Status); the kit's extra DRC rules on a GDS with the
+`make release` and the steps after it have not run (run 49 at bb20dea failed `grid` and
+`clocks`, both mended since; run 54 passed `make signoff`, see Status); the kit's extra DRC rules on a GDS with the
 spare cells, which has not run to the end (on run 46's GDS every deck that ended gave no
 counted marker, the latch-up deck LU.c took 2 hours 43 minutes, and the maximal set had
 not ended after 3 hours 43 minutes); the metal-only probe 52, whose own wiring check
@@ -219,9 +220,10 @@ simulation (`make scan`), the spare check on the placed database with its damage
 (`make spare_check_placed`, `make spare_check_bad`); `make unit` also runs the proof of the
 dump shift copies (`tests/formal/run_formal.sh`, with SymbiYosys) and the base-layer digest
 test (`make digest_test`). `.ci/run` calls it, and it passed from a clean clone with an empty
-HOME in 32 minutes (1,945 s) at commit 6147eaa (9 passed, 0 failed), beside the last steps
-of run 53's `make signoff`, and in 37 minutes (2,224 s) at 6afbd58 beside run 53's flow; alone it took 14 minutes (817 s) at commit 3750cdf, before the bench's
-runs grew from about 50 s to about 64 s.
+HOME in 30 minutes (1,829 s) at commit bd4e5ea (9 passed, 0 failed), beside run 54's
+routing, and in 32 minutes (1,945 s) at 6147eaa beside the last steps of run 53's
+`make signoff`; alone it took 14 minutes (817 s) at commit 3750cdf, before the bench's runs
+grew from about 50 s to about 66 s.
 
 `make signoff` rebuilds the chip to its finished GDS (`make gds`: flow with the clock trunk;
 the ECO stage, the clock slew patch and the hold patch on the routed database, each on
