@@ -220,8 +220,8 @@ simulation (`make scan`), the spare check on the placed database with its damage
 (`make spare_check_placed`, `make spare_check_bad`); `make unit` also runs the proof of the
 dump shift copies (`tests/formal/run_formal.sh`, with SymbiYosys) and the base-layer digest
 test (`make digest_test`). `.ci/run` calls it, and it passed from a clean clone with an empty
-HOME in 30 minutes (1,829 s) at commit bd4e5ea (9 passed, 0 failed), beside run 54's
-routing, and in 32 minutes (1,945 s) at 6147eaa beside the last steps of run 53's
+HOME in 24 minutes (1,429 s) at commit 9b471d2 (9 passed, 0 failed), in 30 minutes
+(1,829 s) at bd4e5ea beside run 54's routing, and in 32 minutes (1,945 s) at 6147eaa beside the last steps of run 53's
 `make signoff`; alone it took 14 minutes (817 s) at commit 3750cdf, before the bench's runs
 grew from about 50 s to about 66 s.
 
