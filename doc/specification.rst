@@ -1538,8 +1538,10 @@ test=tracking       loop updates, staging at each point of a pass, measurements,
 test=swap           SEQ_SWAP at every boundary, fe_gain on the boundary edge, time_mark
 test=resets         each reset alone and together, mid-traffic, at minimum length, first access after,
                     starts with adc_clk stopped, sample soft reset inside a swap
-test=spi            frames, bursts, early spi_cs_n rise, odd frame counts, read roll-back, refusals
-test=bist           March C- pass, self-test fail, memories and spectrum_valid after a run
+test=spi            frames, bursts, early spi_cs_n rise, odd frame counts, read roll-back, refusals,
+                    STAGE_CTRL.go for channels N and 15 cleared by their slot's pass
+test=bist           March C- pass, self-test fail, memories and spectrum_valid after a run, a pass
+                    after a chip reset that follows a code spectrum pass
 test=release_start  seq_run set by the write that clears sample_reset, slot 0 in each of 16 rounds,
                     the epoch after it, restart
 test=last_busy      ACQ_PRN and ACQ_START in the last busy cycle of a pass, the searches after them
