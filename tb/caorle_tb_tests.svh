@@ -1203,7 +1203,8 @@
     if (bist) begin
       reg_write(ADDR_CTRL, CTRL_BIST_START);
       poll_status(ST_BIST_DONE, 1'b1, 3000.0, {"BIST before ", what});
-      expect_register(ADDR_STATUS, 32'h48, 32'h0, {"STATUS.bist_busy or seq_running after the BIST before ", what});
+      expect_register(ADDR_STATUS, 32'h68, 32'h0, {"STATUS.bist_busy, bist_fail or seq_running after the BIST before ", what});
+      expect_register(ADDR_BIST_RESULT, 32'h3FF, 32'h0, {"BIST_RESULT of the BIST before ", what});
     end else begin
       reg_write(ADDR_CTRL, CTRL_CORE_RESET);
       reg_write(ADDR_CTRL, 32'h0);
