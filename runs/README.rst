@@ -548,3 +548,13 @@ most 0. The records of runs 14 to 25 are kept as written. Runs 26 to 29 and
      - 0 markers
      - 52.1%
      - ``54_swap_latency.rst``
+   * - 55
+     - RTL of run 54; bench with checks for two mutants outside the draw (05080fa); ``make gds`` from a clean clone at 6d57f31 and ``make signoff`` on the same build at 05080fa, nothing resumed
+     - sign-off at 05080fa: ``SIGNOFF PASS`` (28 passed), every project check of ``make signoff`` passed; every figure, the record and the IR maps equal run 54's; release steps not run
+     - +0.195
+     - 0.0
+     - met in every mode (+0.031 fast)
+     - 0
+     - 0 markers
+     - 52.1%
+     - ``55_bench_mutants.rst``

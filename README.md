@@ -8,35 +8,40 @@ code and carrier loops in a shared loop processor, and streams pseudorange measu
 host over SPI. The core runs at 117.5 MHz. The chip holds ten SRAM macros inside a 52-pad ring
 and is signed off flat as the level `caorle_chip`.
 
-![Routed chip, run 54, drawn from its GDS by make layout_picture: SRAMs, standard-cell rows with their routing, the top-metal grid and the pad ring](runs/layout_run54.png)
+![Routed chip, run 54, drawn from its GDS by make layout_picture (run 55 draws the same picture): SRAMs, standard-cell rows with their routing, the top-metal grid and the pad ring](runs/layout_run54.png)
 
 ## Status
 
-The current layout is run 54. It holds the swap latency measurement that ends without a
+The current layout is run 55, which rebuilt run 54's RTL and signed it off with the bench of
+05080fa (`runs/55_bench_mutants.rst`). It holds the swap latency measurement that ends without a
 result when a sample soft reset discards the boundary sample (commit fad0f34, review R8-4
 in `doc/design_review.rst`), the mended slot configuration handshake (8e8c1cc, R8-1 and
 R8-2) and the release 1.2 design changes (spare cells, the per-channel dump shift copies,
 the ECO stage's setup margin), and it is timed in every stage, from synthesis to sign-off,
 with the kit's standard-cell Liberty, revision 0.1.4 of 4 November 2025. Every run up to
-run 52 used the flow platform's revision 0.1.3. Run 54 ran as one `make gds` from a clean
-clone at fad0f34 with an empty HOME, and `make signoff` on the same build at 105a6e8, whose
-changes after fad0f34 are the bench and the review table only. No stage stopped and nothing
-was resumed (`runs/54_swap_latency.rst`). `make handoff` wrote and read back its 13 views
-with 0 failures, and `make model_derate` ran on them (`doc/integration.rst` section 8).
+run 52 used the flow platform's revision 0.1.3. Run 55 ran as one `make gds` from a clean
+clone at 6d57f31 with an empty HOME, and `make signoff` on the same build at 05080fa, whose
+changes after 6d57f31 are the bench and the specification's list of bench runs only. No
+stage stopped and nothing was resumed. The RTL and flow are those of run 54 (`make gds` at
+fad0f34, `make signoff` at 105a6e8, `runs/54_swap_latency.rst`), and run 55 repeated it: the
+record `runs/signoff.csv` that its `--record` wrote is byte-identical to run 54's, and so are
+its four IR maps and its layout picture. `make handoff` wrote and read back its 13 views with
+0 failures, and `make model_derate` ran on them with run 54's figures (`doc/integration.rst`
+section 8).
 Release 1.2 is not made on it: `make release`,
-`make extra_drc`, `make base_digest` and the metal-only probe have not been run on run 54.
+`make extra_drc`, `make base_digest` and the metal-only probe have not been run on run 55.
 Release 1.1 (run 46, commit 8d9479d) is the last release. It was timed with the platform's
 older cell Liberty, and its RTL has the faults that review R8-1, R8-2 and R8-4 describe.
 
-Every figure in the table below comes from run 54: its sign-off folder and the project
-checks of its `make signoff` at 105a6e8. The sign-off run ended `SIGNOFF PASS caorle_chip:
+Every figure in the table below comes from run 55: its sign-off folder and the project
+checks of its `make signoff` at 05080fa. Each equals run 54's. The sign-off run ended `SIGNOFF PASS caorle_chip:
 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` and wrote the
 record `runs/signoff.csv` with `--record`. Every project check of `make signoff` passed (scan shift,
 four-state check, idle ratio, spare check, skew, IR maps, IR maps without the column straps
 at VDD 6.85 mV and VSS 5.54 mV, insertion split, clock power split), and the target ended
-with exit status 0 at 10:35 UTC.
+with exit status 0 at 23:11 UTC.
 
-| Target | Limit | Run 54 (flow at fad0f34, sign-off at 105a6e8) | State |
+| Target | Limit | Run 55 (flow at 6d57f31, sign-off at 05080fa) | State |
 |---|---|---|---|
 | Core clock, slow corner, 5% OCV, 3% setup uncertainty, kit Liberty 0.1.4 | 117.5 MHz (8.51 ns), goal +0.10 ns | setup slack +0.195 ns in func and mbist (channel 1 `mixed_q[4]` to the loop processor's `operand_a[1]`); shift +18.30 ns (`slack` 60 of 60) | met |
 | Hold, 50 ps uncertainty, every corner and mode | >= 0 | +0.031 ns fast, +0.085 typical, +0.126 slow (func, mbist and shift) | met |
@@ -44,7 +49,7 @@ with exit status 0 at 10:35 UTC.
 | Workload clock power (release 1.1 target) | 23.0 mW | 21.04 mW (sign-off `clock_power_mw`), 65.79 mW in all | met |
 | Slew, capacitance and fanout | kit and SDC limits | `electrical` 28 of 28 | met |
 | Idle standard-cell power against full load | <= 15% | 9.1% (4.89 of 54.03 mW, `make idle_ratio`) | met |
-| Static IR drop at 1.25 x virus power | 24 mV | VDD 5.26 mV, VSS 4.23 mV (`make ir_maps`, `runs/54_ir_vdd.png`, `runs/54_ir_vss.png`, on the 0.5 mV scale `runs/54_ir_vdd_fine.png`, `runs/54_ir_vss_fine.png`); sign-off `ir` 0.35% against 1.6% | met |
+| Static IR drop at 1.25 x virus power | 24 mV | VDD 5.26 mV, VSS 4.23 mV (`make ir_maps`, `runs/54_ir_vdd.png`, `runs/54_ir_vss.png`, on the 0.5 mV scale `runs/54_ir_vdd_fine.png`, `runs/54_ir_vss_fine.png`, the same bytes as run 55's maps); sign-off `ir` 0.35% against 1.6% | met |
 | Core clock skew | 0.6 ns | 0.516 ns slow (`make skew`); typical 0.317, fast 0.235 | met |
 | Spare cells | at least 1%, clusters at most 200 um apart | 1,498 in 107 clusters, `make spare_check` on the final database: 0 problems | met |
 | Scan shift and MBIST on the final netlist | pass | four chains of 2,253 to 2,254 flops at both spi_cs_n levels (`make scan_final`); MBIST and every bench run in gate simulation (`gatesim` 24 of 24) | met |
@@ -86,7 +91,7 @@ bb20dea, its first clean run, failed `grid` and `clocks` on two faults that aca8
 381f983 mend (`runs/49_release12_base.rst`). Run 54 carries its design changes and passed
 `make signoff` on one clean build. A release then needs `make release`, `make extra_drc`
 on its GDS, its base-layer record (`make base_digest`) and the metal-only probe on its
-database, none of which has run on run 54.
+database, none of which has run on run 54 or run 55.
 
 Every figure in the table below comes from run 46 at commit 8d9479d (release 1.1) or
 from run 31 at commit e73d730 (release 1.0), as its column says, on the platform's cell
@@ -124,7 +129,9 @@ finding (`doc/design_review.rst`, with the reviews of the idle gating as R3, of 
 gates as R4, of the clock trunk as R5, of the partner padding as R6, of the release 1.2 base as
 R7 and of the slot configuration handshake as R8), bit-exact reference
 model and vectors, RTL, self-checking bench with every mutant survivor answered
-(`runs/10_bench_mutants.rst`), directed runs for the last-busy-cycle hazard (test=last_busy)
+(`runs/10_bench_mutants.rst`) and a check that fails on each of two mutants outside the draw,
+a staging go for channel N that is never cleared and a BIST read pipe that resets to 1
+(test=spi, test=bist and test=resets, `runs/55_bench_mutants.rst`), directed runs for the last-busy-cycle hazard (test=last_busy)
 and for a start in the write that releases the sample reset (test=release_start), starts
 after each crossing reset with adc_clk stopped and a sample reset inside a swap
 (test=resets), a sample reset that discards a swap's boundary sample followed by a start
@@ -135,18 +142,21 @@ hold patch stages (`make gds`), wire RC fitted to extraction (`runs/16_parasitic
 setup and hold in every mode and corner, the core clock skew, the idle ratio, both power
 targets of release 1.1, crossings, DRC with seal ring and fill, LVS, equivalence, gate-level
 simulation, electrical limits, clock slew and port skew, the power grid and IR drop with its
-maps (`runs/54_ir_*.png`, run 54), the sign-off record (`runs/signoff.csv`, run 54), the hand-off views
+maps (`runs/54_ir_*.png`, the same in runs 54 and 55), the sign-off record (`runs/signoff.csv`, runs 54 and 55), the hand-off views
 (`make handoff`, `doc/integration.rst` section 8) and the pad table (`doc/integration.rst`
 section 2, generated by `scripts/pad_table.tcl`).
 
-Open: `signoff/pending` is empty. Run 54's sign-off passed, but release 1.2 is not made on
+Open: `signoff/pending` is empty. Run 55's sign-off passed, but release 1.2 is not made on
 it. Review R8 leaves one minor finding open, which needs an RTL change and a new layout: the
 crossing reset clears the sample side's pending slot asynchronously to adc_clk while a core
 soft reset leaves the slot timer running (R8-6). The swap latency's 8-bit total still wraps
 a count saturated at 255 to 0, which the RTL assertion on the total cannot see; since
 fad0f34 no known path leaves the count running (R8-4). The bench's twelve runs take about
-66 s together, above the 40 s that the sign-off command advises for gate simulation and
-mutants.
+68 to 74 s together, above the 40 s that the sign-off command advises for gate simulation and
+mutants. In the bench's RTL runs every flop starts at zero, so a run's first chip reset gives
+the resets behind the core and sample reset synchronisers no edge, and a reset value other
+than zero is loaded only by a later chip reset, which test=resets, test=spi and test=bist
+make (`runs/55_bench_mutants.rst` section 3).
 The metal-only probe patch `runs/52_eco_probe.patch` names nets and spare cells of probe 51's
 database and runs with `make eco_metal` at commit c96f139 on run 49's build; it stays outside
 the build and CI. The placed-cell count (87,229 in run 46 at 8d9479d) stays
@@ -220,7 +230,9 @@ simulation (`make scan`), the spare check on the placed database with its damage
 (`make spare_check_placed`, `make spare_check_bad`); `make unit` also runs the proof of the
 dump shift copies (`tests/formal/run_formal.sh`, with SymbiYosys) and the base-layer digest
 test (`make digest_test`). `.ci/run` calls it, and it passed from a clean clone with an empty
-HOME in 24 minutes (1,429 s) at commit 9b471d2 (9 passed, 0 failed), in 30 minutes
+HOME in 22 minutes (1,316 s) at commit 05080fa (9 passed, 0 failed, beside the GDS finishing
+of run 55) and in 22 minutes (1,295 s) at e295c3d beside run 55's routing; it passed in 24
+minutes (1,429 s) at commit 9b471d2, in 30 minutes
 (1,829 s) at bd4e5ea beside run 54's routing, and in 32 minutes (1,945 s) at 6147eaa beside the last steps of run 53's
 `make signoff`; alone it took 14 minutes (817 s) at commit 3750cdf, before the bench's runs
 grew from about 50 s to about 66 s.
