@@ -1538,10 +1538,8 @@ test=tracking       loop updates, staging at each point of a pass, measurements,
 test=swap           SEQ_SWAP at every boundary, fe_gain on the boundary edge, time_mark
 test=resets         each reset alone and together, mid-traffic, at minimum length, first access after,
                     starts with adc_clk stopped, sample soft reset inside a swap
-test=spi            frames, bursts, early spi_cs_n rise, odd frame counts, read roll-back, refusals,
-                    STAGE_CTRL.go for channels N and 15 cleared by their slot's pass
-test=bist           March C- pass, self-test fail, memories and spectrum_valid after a run, a pass
-                    after a chip reset that follows a code spectrum pass
+test=spi            frames, bursts, early spi_cs_n rise, odd frame counts, read roll-back, refusals
+test=bist           March C- pass, self-test fail, memories and spectrum_valid after a run
 test=release_start  seq_run set by the write that clears sample_reset, slot 0 in each of 16 rounds,
                     the epoch after it, restart
 test=last_busy      ACQ_PRN and ACQ_START in the last busy cycle of a pass, the searches after them
@@ -1581,6 +1579,16 @@ cycle of a search is not placed, because the search follows its capture
 through the sample FIFO, whose crossing the bench does not place to the cycle.
 
 A separate build at N = 10 checks the swap latency at the largest size.
+
+The test runs of the testbench (``tb/caorle_tb_tests.svh``) are locked. An
+extra bench builds the same testbench with ``tests/extra/caorle_tb_tests.svh``,
+a copy of those runs with checks added, and runs test=spi with seed 3,
+test=bist with seed 2 and test=resets with seed 3. Its test=spi also sets
+``STAGE_CTRL.go`` for channel N and requires the slot's pass to clear it. Its
+test=bist ends with a code spectrum pass, a chip reset and a BIST that must
+pass, and its test=resets reads ``BIST_RESULT`` and ``STATUS.bist_fail`` after
+the BIST that precedes a start with adc_clk stopped. The sign-off command runs
+the extra bench in its coverage and mutant checks.
 
 **********************
 14  Known limitations

@@ -180,3 +180,15 @@ from   = ["u_core.u_clock_reset.crossing_hold_n", "u_core.u_clock_reset.sample_h
 to     = ["u_core.u_clock_reset.u_crossing_sample_sync.sync_rst_n",
           "u_core.u_clock_reset.u_sample_reset_sync.sync_rst_n"]
 reason = "a hold asserts both stages of the sample-side reset synchroniser at once; its release passes stage 1, which the reset entry checks"
+
+# ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+# The locked bench built with tests/extra/caorle_tb_tests.svh in place of its
+# own test runs: a staging go for channel N, and BIST results after chip
+# resets that follow functional use of the memories
+[[extra_bench]]
+top      = "caorle_tb"
+files    = ["tb/caorle_tb.sv"]
+inc      = ["tests/extra"]
+plusargs = ["+test=spi +seed=3", "+test=bist +seed=2", "+test=resets +seed=3"]
