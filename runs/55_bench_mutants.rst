@@ -9,10 +9,12 @@ Run 55: two mutants outside the draw
 Two one-line faults, each applied by hand to a copy of the RTL at 6d57f31,
 pass every run of that commit's bench (``signoff run --only design,bench``
 on each copy: bench 17 of 17) and so every step of ``make ci``, whose draw
-holds neither. The bench now has checks that fail on each (e295c3d and
-05080fa), and no RTL changed. Run 55 rebuilds the chip from the unchanged RTL and signs
-it off with the new bench, so that gate simulation runs the new checks on the
-final netlist.
+holds neither. Checks that fail on each were added to the bench's test runs
+(e295c3d and 05080fa), and no RTL changed. Run 55 rebuilt the chip from the
+unchanged RTL and signed it off at 05080fa, so gate simulation ran those
+checks on both netlists. The test runs ``tb/caorle_tb_tests.svh`` are held
+by the lock, and ``signoff lock`` failed on them at 05080fa, so f9cb3a7
+restores the locked file and moves the checks to an extra bench (section 4).
 
 1  Mutants
 ==========
@@ -151,3 +153,37 @@ followed by a state in which that value matters. Gate simulation also starts fro
 all ones and from random values, and in the all-ones start (and in about
 half of the random ones) the synchroniser's output starts high, so the first
 chip reset does give the edge there. The bench is not changed for this beyond the two BIST checks above.
+
+4  Extra bench
+==============
+
+``tb/caorle_tb_tests.svh`` is back as locked (the test runs of 6d57f31), and
+``signoff lock`` passes. ``tests/extra/caorle_tb_tests.svh`` is a copy of
+those runs with the checks of sections 1 and 2 added. The ``[[extra_bench]]``
+in ``signoff/caorle_chip.common.toml`` builds the locked ``tb/caorle_tb.sv``
+with that copy, whose folder comes first on its include path, and runs
+test=spi with seed 3, test=bist with seed 2 and test=resets with seed 3. The
+command runs an extra bench in its coverage and mutant checks only, not in
+``bench`` or ``gatesim``, and not at a release. ``signoff run --only
+design,coverage`` at f9cb3a7 passed (coverage 3 of 3) with the three runs
+passing, and the new check strings are in the extra build only. That build's
+commands, run on the two mutated copies, gave:
+
+==============  =======================  ==================================================
+Fault           Run of the extra bench   Result
+==============  =======================  ==================================================
+stage_absent    test=spi, seed 3         BENCH FAIL: ``STAGE_CTRL.go for channel 6 never
+                                         cleared``
+stage_absent    test=bist, test=resets   BENCH PASS
+read_pipe       test=bist, seed 2        BENCH FAIL: ``BIST_RESULT of the BIST after a
+                                         chip reset: read 0xf, expected 0x0``
+read_pipe       test=resets, seed 3      BENCH FAIL: STATUS after the BIST before a start
+                                         with adc_clk stopped, read 0x20, expected 0x0
+read_pipe       test=spi                 BENCH PASS
+==============  =======================  ==================================================
+
+The sign-off of run 55 at 05080fa ran the checks in the main bench and in
+``gatesim``. From f9cb3a7 on, gate simulation and the release no longer run
+them, and a release's mutant check, which takes the design's own bench alone,
+would not catch either fault. The extra bench adds about 22 s of runs to each
+coverage and mutant pass.

@@ -27,7 +27,8 @@ fad0f34, `make signoff` at 105a6e8, `runs/54_swap_latency.rst`), and run 55 repe
 record `runs/signoff.csv` that its `--record` wrote is byte-identical to run 54's, and so are
 its four IR maps and its layout picture. `make handoff` wrote and read back its 13 views with
 0 failures, and `make model_derate` ran on them with run 54's figures (`doc/integration.rst`
-section 8).
+section 8). The checks that run 55's sign-off ran in the bench's test runs have since moved,
+unchanged, to an extra bench (f9cb3a7), because the lock holds `tb/caorle_tb_tests.svh`.
 Release 1.2 is not made on it: `make release`,
 `make extra_drc`, `make base_digest` and the metal-only probe have not been run on run 55.
 Release 1.1 (run 46, commit 8d9479d) is the last release. It was timed with the platform's
@@ -131,7 +132,8 @@ R7 and of the slot configuration handshake as R8), bit-exact reference
 model and vectors, RTL, self-checking bench with every mutant survivor answered
 (`runs/10_bench_mutants.rst`) and a check that fails on each of two mutants outside the draw,
 a staging go for channel N that is never cleared and a BIST read pipe that resets to 1
-(test=spi, test=bist and test=resets, `runs/55_bench_mutants.rst`), directed runs for the last-busy-cycle hazard (test=last_busy)
+(runs test=spi, test=bist and test=resets of an extra bench, since the bench's test runs
+are locked, `runs/55_bench_mutants.rst` section 4), directed runs for the last-busy-cycle hazard (test=last_busy)
 and for a start in the write that releases the sample reset (test=release_start), starts
 after each crossing reset with adc_clk stopped and a sample reset inside a swap
 (test=resets), a sample reset that discards a swap's boundary sample followed by a start
@@ -156,7 +158,9 @@ fad0f34 no known path leaves the count running (R8-4). The bench's twelve runs t
 mutants. In the bench's RTL runs every flop starts at zero, so a run's first chip reset gives
 the resets behind the core and sample reset synchronisers no edge, and a reset value other
 than zero is loaded only by a later chip reset, which test=resets, test=spi and test=bist
-make (`runs/55_bench_mutants.rst` section 3).
+make (`runs/55_bench_mutants.rst` section 3). The extra bench that catches the two mutants
+outside the draw runs only in the command's coverage and mutant checks, so gate simulation
+and a release do not run its checks (section 4 of that record).
 The metal-only probe patch `runs/52_eco_probe.patch` names nets and spare cells of probe 51's
 database and runs with `make eco_metal` at commit c96f139 on run 49's build; it stays outside
 the build and CI. The placed-cell count (87,229 in run 46 at 8d9479d) stays
@@ -230,8 +234,8 @@ simulation (`make scan`), the spare check on the placed database with its damage
 (`make spare_check_placed`, `make spare_check_bad`); `make unit` also runs the proof of the
 dump shift copies (`tests/formal/run_formal.sh`, with SymbiYosys) and the base-layer digest
 test (`make digest_test`). `.ci/run` calls it, and it passed from a clean clone with an empty
-HOME in 22 minutes (1,316 s) at commit 05080fa (9 passed, 0 failed, beside the GDS finishing
-of run 55) and in 22 minutes (1,295 s) at e295c3d beside run 55's routing; it passed in 24
+HOME in 22 minutes (1,324 s) at commit f9cb3a7 (9 passed, 0 failed, with the extra bench),
+in 22 minutes (1,316 s) at 05080fa (beside the GDS finishing of run 55) and in 22 minutes (1,295 s) at e295c3d beside run 55's routing; it passed in 24
 minutes (1,429 s) at commit 9b471d2, in 30 minutes
 (1,829 s) at bd4e5ea beside run 54's routing, and in 32 minutes (1,945 s) at 6147eaa beside the last steps of run 53's
 `make signoff`; alone it took 14 minutes (817 s) at commit 3750cdf, before the bench's runs
